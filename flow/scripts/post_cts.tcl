@@ -411,6 +411,101 @@ foreach sram $srams {
 }
 utl::info FLW 947 "post_cts: $sram_delays delay buffers in front of the SRAM clock buffers"
 
+# useful skew
+# Some gated groups capture the worst setup paths while every path they launch is short: the
+# kept Givens coefficients of u_qr take a 14x13 product and a clamp in one cycle, and only feed a
+# mux. Such a group is clocked later by a delay buffer in front of its gate, one a round, while
+# the paths it launches keep 30 ps and the spread over all clock pins stays 8 ps inside the skew
+# target.
+proc pin_slack {pin} {
+  set slack [get_property [get_pins $pin] slack_max]
+  if {$slack eq "" || $slack eq "INF"} {
+    return 1e9
+  }
+  return $slack
+}
+
+proc group_slacks {sinks} {
+  set capture 1e9
+  set launch 1e9
+  foreach sink $sinks {
+    set inst [file dirname $sink]
+    foreach pin [get_pins -quiet $inst/*] {
+      if {[get_full_name $pin] eq $sink} continue
+      set direction [get_property $pin direction]
+      set slack [pin_slack [get_full_name $pin]]
+      if {$direction eq "input"} {
+        set capture [expr {min($capture, $slack)}]
+      } elseif {$direction eq "output"} {
+        set launch [expr {min($launch, $slack)}]
+      }
+    }
+  }
+  return [list $capture $launch]
+}
+
+proc clock_spread {} {
+  set earliest inf
+  set latest -inf
+  foreach pin [all_registers -clock_pins -clock clk] {
+    set arrival [get_property $pin arrival_max_rise]
+    set earliest [expr {min($earliest, $arrival)}]
+    set latest [expr {max($latest, $arrival)}]
+  }
+  return [list $earliest $latest]
+}
+
+set skew_room [expr {80.0 - 8.0}]
+set launch_keep 30.0
+set gated {}
+foreach group $groups {
+  lassign $group clock_input sinks
+  if {[string match ICG* [[[$clock_input getInst] getMaster] getName]]} {
+    lappend gated $group
+  }
+}
+set skew_buffers 0
+set done {}
+for {set round 0} {$round < 6} {incr round} {
+  estimate_parasitics -placement
+  lassign [clock_spread] earliest latest
+  set moved 0
+  foreach group $gated {
+    lassign $group clock_input sinks
+    set name [[$clock_input getInst] getName]
+    if {[lsearch -exact $done $name] >= 0} continue
+    lassign [group_slacks $sinks] capture launch
+    set group_latest -inf
+    foreach sink $sinks {
+      set group_latest [expr {max($group_latest, [get_property [get_pins $sink] arrival_max_rise])}]
+    }
+    if {$capture >= 0.0 || $launch < $launch_keep + 20.0 || $group_latest + 20.0 > $earliest + $skew_room} {
+      if {$round} {
+        lappend done $name
+      }
+      continue
+    }
+    set feed [$clock_input getNet]
+    set buffer [odb::dbInst_create $block $delay_master useful_skew_$skew_buffers]
+    set delayed [odb::dbNet_create $block useful_skew_net_$skew_buffers]
+    $delayed setSigType CLOCK
+    [$buffer findITerm A] connect $feed
+    [$buffer findITerm Y] connect $delayed
+    $clock_input disconnect
+    $clock_input connect $delayed
+    $buffer setLocation {*}[[$clock_input getInst] getLocation]
+    $buffer setPlacementStatus PLACED
+    utl::info FLW 949 [format "post_cts: %s delayed, capture %.1f ps, launch %.1f ps, group latest %.1f ps" \
+      $name $capture $launch $group_latest]
+    incr skew_buffers
+    incr moved
+  }
+  if {!$moved} break
+}
+estimate_parasitics -placement
+lassign [clock_spread] earliest latest
+utl::info FLW 950 [format "post_cts: %d useful-skew buffers, clk spread %.1f ps" $skew_buffers [expr {$latest - $earliest}]]
+
 # port budgets
 # The SDC is read again once the gates are balanced and the SRAMs hooked on, so the port budgets
 # count from the final mean arrival at the registers.
