@@ -101,6 +101,7 @@ Registers
 
 The APB slave has no wait states, so ``apb_pready`` is high outside the APB reset.
 A transfer completes in the access phase (``apb_psel`` and ``apb_penable`` high), and a write takes effect at that edge.
+A read returns the register as it stood at the rising edge before the one that completes the transfer, which outside the APB reset is the setup phase's edge.
 ``apb_paddr`` is a byte address, and bits 1:0 are ignored.
 
 ====== ======== ====== ========== ========================================
@@ -135,7 +136,7 @@ bit name       meaning
 8   CFG_BUSY   a committed configuration is on its way to the core, or the core has asked for a reload (read only)
 === ========== ===========================================================================================
 
-An error event and a write of 1 to the same STATUS bit in one cycle leave the bit set.
+Each error event sets its STATUS bit at a single rising edge of ``pclk``, and a write of 1 to the bit at that same edge leaves it set.
 
 Configuration transfer
 ======================

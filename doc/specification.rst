@@ -468,8 +468,12 @@ Each unit also has its own bench under ``tb/unit``.
 
 The design is flat, so there is no timing across a hierarchy to check apart from the sign-off command's own.
 
+The ``illegal`` run also sends orphan cells against a STATUS read or clear at each ``pclk`` edge around their event, which checks that an error event sets its bit at a single edge.
+
 The sign-off mutant run passes its bars, and these survivors of its draw are open:
 
-* ``dmap_tables``: ``steps_left < BUILD_LEAD`` inverted in ``lanes_ending``. The term only matters when a built pair waits in the buffer while the next pair is ready to build, which the ingest's admission rule never lets happen, so no top-level run can reach it. The tables' own bench (``tb/unit/dmap_tables_tb.sv``) drives such traffic directly.
-* ``dmap_tables``: ``build_table == 5`` stuck at 0, which stretches a build from six cycles to eight. At 16-QAM a build is hidden behind the 64-cycle search, and at QPSK it only delays the second pair of a tail cell by two cycles, well inside the bound that the bench checks.
-* ``dmap_cfg_cdc``: bit 2 of ``~event_ack`` inverted in ``status_event``, which reports a false ORPHAN_ERR event. The top-level cases never read STATUS at the moment it would show, and the unit bench ``tb/unit/dmap_cfg_cdc_tb.sv`` catches it on one of its three seeds.
+* ``dmap_tables``: ``steps_left < BUILD_LEAD`` inverted in ``lanes_ending``. The term only decides while a pair waits for the build engine and the lanes are still searching. The admission rule lets that happen only for the second pair of a tail cell, while the lanes have five steps left of a 16-QAM search, and the mutant then holds the build back until the next search starts. For a 16-QAM tail cell that search lasts 64 cycles, so the build is still in time, and every word of every bench run leaves on the same cycle as without the mutant. A QPSK tail cell accepted right behind a 16-QAM pair would have its second word six cycles late (84 cycles instead of 78). The tables' own bench (``tb/unit/dmap_tables_tb.sv``) drives such traffic directly.
+* ``dmap_tables``: ``build_table == 5`` stuck at 0, which stretches a build from six cycles to eight. At 16-QAM the build is hidden behind the 64-cycle search. At QPSK the second word of a tail cell leaves at 80 cycles instead of 78, which the ``qpsk`` run shows on 63 words.
+
+Both are seen at the ports only as a word leaving a few cycles later, inside the bound of 136 + S cycles.
+The latency is bounded but not fixed by this document, so the bench has no exact cycle to hold these words to.

@@ -51,7 +51,11 @@ def check(stim_path):
             demapper.core_reset()
         elif op == 0x07:
             demapper.apb_reset()
-        elif op > 0x0A:
+        elif op == 0x0B:
+            if demapper.block is not None:
+                errors.append(f"event {index}: STATUS probe inside an open block")
+            demapper.apb_write(model.ADDRESS_STATUS, model.ORPHAN_ERR)
+        elif op > 0x0B:
             errors.append(f"event {index}: unknown op {op:#04x}")
     else:
         errors.append("no END event")

@@ -21,6 +21,7 @@ OP_APB_RESET = 0x07
 OP_LLR_READY = 0x08
 OP_CELL_GAP = 0x09
 OP_WINDOW = 0x0A
+OP_STATUS_PROBE = 0x0B
 
 # reset options, in the offset argument of the reset events
 RESET_HOLD_CELL = 1 << 31
@@ -34,6 +35,7 @@ PREP_LATENCY = 72
 PREP_SPACING = 16
 HANDSHAKE_MARGIN = 100
 RELOAD = 60
+STATUS_PROBE = 16 * 22 * PCLK_RATIO
 
 QPSK_ROTATION = (896, 496)
 DEFAULT_ROTATION = (980, 296)
@@ -128,6 +130,13 @@ class Case:
 
     def window(self, start):
         self.event(OP_WINDOW, int(start))
+
+    def status_probe(self):
+        """Orphan cells of the bench's own against timed STATUS accesses, which end with ORPHAN_ERR clear."""
+        assert self.model.block is None, "probe cells would join an open block"
+        self.event(OP_STATUS_PROBE)
+        self.model.apb_write(model.ADDRESS_STATUS, model.ORPHAN_ERR)
+        self.time += STATUS_PROBE
 
     def cell(self, bus, delay=0):
         first = (bus >> 128) & 1
@@ -478,6 +487,11 @@ def illegal():
     case.idle(HANDSHAKE_MARGIN)
     case.block(10)
     case.idle(200)
+    assert case.read(model.ADDRESS_STATUS) == model.FIRST_ERR
+
+    case.comment("orphan cells against a read or a clear of STATUS at each pclk edge around the event")
+    case.drain()
+    case.status_probe()
     assert case.read(model.ADDRESS_STATUS) == model.FIRST_ERR
     return case
 

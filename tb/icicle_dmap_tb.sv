@@ -22,6 +22,7 @@ module icicle_dmap_tb;
   localparam logic [7:0] OP_LLR_READY = 8'h08;
   localparam logic [7:0] OP_CELL_GAP = 8'h09;
   localparam logic [7:0] OP_WINDOW = 8'h0A;
+  localparam logic [7:0] OP_STATUS_PROBE = 8'h0B;
 
   localparam logic [7:0] FLAGS_END = 8'hFF;
 
@@ -38,6 +39,13 @@ module icicle_dmap_tb;
 
   localparam logic [11:0] ADDR_ID = 12'h000;
   localparam logic [31:0] ID_VALUE = 32'h444D0100 | 32'(LANES);
+  localparam logic [11:0] ADDR_STATUS = 12'h018;
+  localparam logic [31:0] ORPHAN_ERR = 32'h0000_0004;
+
+  // STATUS probe, offsets in pclk edges after the orphan cell
+  localparam int PROBE_FIRST = 2;
+  localparam int PROBE_LAST = 9;
+  localparam int PROBE_SETTLE = 12;
 
   // Unread entries are filled with these so that a short file is caught
   // instead of being read as END or as the end marker.
@@ -186,6 +194,8 @@ module icicle_dmap_tb;
   int strays_at_edge1 = 0;
   int strays_after = 0;
   int accepted_cells = 0;
+  bit probe_cell = 1'b0;
+  int probe_accept_edge = 0;
   int ready_low_run = 0;
   int ready_low_max = 0;
 
@@ -394,7 +404,7 @@ module icicle_dmap_tb;
         abort($sformatf("%s ends after %0d events without END", stim_path, i));
         return;
       end
-      if ($isunknown(stim[i]) || op > OP_WINDOW) begin
+      if ($isunknown(stim[i]) || op > OP_STATUS_PROBE) begin
         abort($sformatf("%s event %0d: unknown op 0x%02h", stim_path, i, op));
         return;
       end
@@ -537,7 +547,10 @@ module icicle_dmap_tb;
 
     // cell transfer
     if (cell_valid && cell_ready === 1'b1) begin
-      if (stray_cell) begin
+      if (probe_cell) begin
+        probe_cell = 1'b0;
+        probe_accept_edge = edge_count;
+      end else if (stray_cell) begin
         stray_cell = 1'b0;
         if (core_phase == PHASE_FALLING) begin
           strays_at_edge1++;
@@ -1038,6 +1051,106 @@ module icicle_dmap_tb;
     end
   endtask
 
+  // One orphan cell against one STATUS access whose edge is offset pclk edges after the cell: the
+  // setup edge of a read, or the access edge of a write of 1 to ORPHAN_ERR. The result is the bit
+  // that the read returned, or the bit left after the write.
+  task automatic probe_once(input int offset, input bit write, output bit orphan, output int cell_edge);
+    logic [31:0] data;
+    logic slverr;
+    int start;
+
+    apb_start_now = 1'b0;
+    @(posedge pclk);
+    start = edge_count;
+    fork
+      begin
+        @(negedge clk);
+        fill_cell_bus();
+        cell_data[CELL_FIRST] = 1'b0;
+        cell_data[CELL_LAST] = 1'b0;
+        cell_valid = 1'b1;
+        probe_cell = 1'b1;
+        while (probe_cell) begin
+          @(negedge clk);
+        end
+        cell_valid = 1'b0;
+        fill_cell_bus();
+      end
+      begin
+        repeat (offset - (write ? 2 : 1)) @(posedge pclk);
+        apb_access(write, ADDR_STATUS, ORPHAN_ERR, data, slverr);
+      end
+    join
+    cell_edge = probe_accept_edge - start;
+    orphan = data[2];
+
+    repeat (PROBE_SETTLE) @(posedge pclk);
+    apb_start_now = 1'b0;
+    apb_access(1'b0, ADDR_STATUS, '0, data, slverr);
+    if (write) begin
+      orphan = data[2];
+    end else if (data[2] !== 1'b1) begin
+      fail($sformatf("event %0d: an orphan cell did not set STATUS.ORPHAN_ERR", current_event));
+    end
+    apb_access(1'b1, ADDR_STATUS, ORPHAN_ERR, data, slverr);
+  endtask
+
+  // A read returns STATUS as it stood at its setup edge, and a write clears at its access edge. An
+  // orphan cell sets ORPHAN_ERR at a single edge, so at every offset exactly one of the two sees it.
+  task automatic do_status_probe(input int index);
+    bit seen [PROBE_LAST + 1];
+    bit kept [PROBE_LAST + 1];
+    bit orphan;
+    int cell_edge;
+    int first_edge;
+    int first_seen;
+    logic [31:0] data;
+    logic slverr;
+
+    apb_start_now = 1'b0;
+    cell_start_now = 1'b0;
+    wait_clk_phase();
+    apb_access(1'b1, ADDR_STATUS, ORPHAN_ERR, data, slverr);
+    apb_access(1'b0, ADDR_STATUS, '0, data, slverr);
+    if (data[2] !== 1'b0) begin
+      abort($sformatf("event %0d: STATUS.ORPHAN_ERR is still set after a clear, before the probe", index));
+      return;
+    end
+
+    first_edge = -1;
+    first_seen = -1;
+    for (int offset = PROBE_FIRST; offset <= PROBE_LAST; offset++) begin
+      for (int write = 0; write < 2; write++) begin
+        probe_once(offset, write[0], orphan, cell_edge);
+        if (write[0]) begin
+          kept[offset] = orphan;
+        end else begin
+          seen[offset] = orphan;
+        end
+        if (first_edge < 0) begin
+          first_edge = cell_edge;
+        end else if (cell_edge != first_edge) begin
+          fail($sformatf("event %0d: probe cell taken %0d clk edges after the pclk edge, earlier %0d",
+                         index, cell_edge, first_edge));
+        end
+      end
+      if (seen[offset] && first_seen < 0) begin
+        first_seen = offset;
+      end
+      if (seen[offset] == kept[offset]) begin
+        fail($sformatf("event %0d: %0d pclk edges after an orphan cell, a read set up there returned ORPHAN_ERR %b and a clear there left %b",
+                       index, offset, seen[offset], kept[offset]));
+      end
+    end
+    if (first_seen <= PROBE_FIRST) begin
+      fail($sformatf("event %0d: the probe offsets %0d to %0d do not bracket the ORPHAN_ERR event (first read at %0d)",
+                     index, PROBE_FIRST, PROBE_LAST, first_seen));
+    end else begin
+      $display("STATUS probe: ORPHAN_ERR reads set from %0d pclk edges after the orphan cell", first_seen);
+    end
+    at_clk_phase = 1'b0;
+  endtask
+
   task automatic initial_reset();
     #2.2;
     core_checks = 1'b1;
@@ -1101,6 +1214,9 @@ module icicle_dmap_tb;
         OP_CELL_GAP: begin
           cell_gap = int'(arg0);
         end
+        OP_STATUS_PROBE: begin
+          do_status_probe(current_event);
+        end
         OP_WINDOW: begin
           if (arg0[0]) begin
             window_open = 1'b1;
@@ -1149,6 +1265,7 @@ module icicle_dmap_tb;
     head_waiting = 1'b0;
     present_event = -1;
     stray_cell = 1'b0;
+    probe_cell = 1'b0;
     at_clk_phase = 1'b0;
     cell_start_now = 1'b0;
     apb_start_now = 1'b0;

@@ -22,7 +22,7 @@ Figures are from run `base` (RTL `8bf8093`) unless a row names another run.
 | sustained 16-QAM throughput, four lanes | at most 64 cycles a pair | 64.00 | bench `+case=workload`, RTL `7e0e13f` |
 | latency, every pair incl. tail pairs | at most 136 + S (200 at 16-QAM) | 196 | bench, all runs, RTL `7e0e13f` |
 | longest `cell_ready` low at one cell per 100 cycles, D = 1024 | reported | 127 cycles | bench `+case=slow_input` |
-| bench, coverage, mutants | pass | pass (three survivors listed in the specification) | `signoff --only bench,coverage,mutants`, RTL `7e0e13f` |
+| bench, coverage, mutants | pass | pass (two survivors listed in the specification) | `signoff --only bench,coverage,mutants`, RTL `7e0e13f` |
 | instances | about 50,000 | 63,900 synthesized, 87,564 after the tree and its repair (5,307 taps, 7,364 hold buffers) | run `base` (open) |
 | SRAM hold buffers (design review R8) | about 5,500 planned | 69 (96 in `base2`) | `scripts/check_final.tcl` |
 | utilization at floorplan, aspect ratio | 56%, at most 1.3 | 56.0%, 1.09 | `scripts/check_floorplan.tcl` |
