@@ -62,9 +62,11 @@ export SKIP_REPORT_METRICS = 1
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(DESIGN_ROOT)/flow/scripts/pre_cts.tcl
 export POST_CTS_TCL = $(DESIGN_ROOT)/flow/scripts/post_cts.tcl
-# No rule from the tree builder: post_cts.tcl gives the trunk its own after repair.
+# One tree over the clock gates and the ungated registers (no insertion delay), which post_cts.tcl
+# reshapes by moving the gates up. No rule from the tree builder: post_cts.tcl gives the trunk its
+# own after repair.
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
-  -root_buf BUFx24_ASAP7_75t_L -apply_ndr none
+  -root_buf BUFx24_ASAP7_75t_L -apply_ndr none -no_insertion_delay
 
 # routing
 export MIN_ROUTING_LAYER = M2
