@@ -666,9 +666,11 @@ check_placement -verbose
 estimate_parasitics -placement
 
 # trunk rule
-# Every net of the clk tree that feeds only buffers is trunk and gets double width and spacing.
-# It is applied after repair, which can stop on nets that carry a rule (ODB-0445).
-create_ndr -name CLOCK_TRUNK -width {*2} -spacing {*2}
+# Every net of the clk tree that feeds only buffers is trunk and gets double spacing. At double
+# width too, the detailed router was left with 10,177 rectangles-only violations after three
+# passes (run base3), and with none at the default width (run base3r). The rule is applied after
+# repair, which can stop on nets that carry a rule (ODB-0445).
+create_ndr -name CLOCK_TRUNK -spacing {*2}
 set trunk 0
 dict for {name entry} [clock_tree_nets $block clk 1] {
   lassign $entry net buffers gates sinks
