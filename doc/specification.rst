@@ -387,13 +387,18 @@ Clock tree
 ==========
 
 ``clk`` enters at the middle of the compute region's south edge.
-The tree builder makes the tree with BUFx24 buffers and clock wires estimated on M5, and ``flow/scripts/post_cts.tcl`` then does three things that it does not.
+A BUFx24 beside each clock pin drives the wire to the tree, since the port's own driver is weak.
+The tree builder makes one tree over the 70 clock gates and the ungated registers, with BUFx24 buffers and clock wires estimated on M5, and ``flow/scripts/post_cts.tcl`` then reshapes it.
 
+* It moves each clock gate up the tree, to the highest net whose driver still arrives no earlier than the ungated registers' median arrival less the gate's own subtree latency. Gated and ungated registers then share the trunk down to that point, so the 5% derate only acts below it. With a separate tree for the gates, a path between the two kinds shared only the clock port and lost about 45 ps to the derate.
 * It balances the subtrees. Each clock gate's subtree and each trunk branch without a gate is a group, and a group whose earliest register is more than 5 ps ahead of the latest group's earliest register gets a delay buffer in front of it, one a round.
-* It hangs the SRAM clock pins on the register tree. Each SRAM has its own BUFx24 midway between its pin and a trunk net chosen by arrival, with delay buffers in front until the pin arrives about 30 ps ahead of the earliest register. The early SRAM clock gives the bank reads that time and keeps the hold repair on the 1,104 SRAM inputs small.
+* It splits leaf nets whose worst sink has over 45 ps of slew.
+* It hangs the SRAM clock pins on the register tree. Each SRAM has its own chain of BUFx24 from a trunk net chosen by arrival, with delay buffers in front until the pin arrives about 15 ps ahead of the earliest register. The early SRAM clock gives the bank reads that time and keeps the hold repair on the 1,104 SRAM inputs small.
+* It delays a gated group whose worst setup path ends in it while every path it launches has at least 50 ps of slack, one buffer a round, as long as the spread stays 8 ps inside its target. The kept Givens coefficients of ``u_qr`` are such a group.
 * It reads the SDC again with the tree built, so the port budgets count from the mean arrival at the registers, and repairs setup and hold from there (hold to 10 ps).
 
-Trunk nets (those that feed only buffers) get a rule of double width and spacing and route on M5 to M7, and the leaf nets route with the signals.
+Trunk nets (those that feed only buffers) get a rule of double spacing and route on M5 to M7, and the leaf nets route with the signals.
+The trunk keeps the default width, because at double width the detailed router left about 10,000 violations of the kit's rectangles-only rule where the wide segments meet the buffers' via stacks, and none at the default width.
 ``scripts/check_skew.tcl`` measures the spread of arrivals over every register and SRAM clock pin (at most 80 ps) and ``scripts/check_trunk.tcl`` the share of trunk wire on M5 to M7 (at least 95%).
 
 Floorplan

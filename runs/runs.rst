@@ -129,3 +129,43 @@ The record of each run that decided something is beside this file.
      - not run
      - 63,895 synthesized, 89,136 at global route
      - :doc:`base2`
+   * - base3
+     - 7e0e13f (frozen), scripts of 27cfd9a
+     - detailed route, stopped after three passes
+     - -22.2 after the tree, -69.9 at global route
+     - -0.48 after the tree, -13.45 at global route
+     - repaired to 10 ps, +9.6 at global route, 7,402 hold buffers
+     - 0 at global route
+     - 12,877 routing violations after three passes
+     - 63,895 synthesized, 88,999 at global route
+     - :doc:`base3`
+   * - base3r
+     - as base3, trunk at double spacing and default width
+     - detailed route, two passes
+     - as base3 at global route
+     - as base3 at global route
+     - as base3
+     - 0 at global route
+     - 2,216 routing violations after two passes
+     - as base3
+     - :doc:`base3`
+   * - base3o
+     - as base3, previous tree script (control)
+     - clock tree
+     - -46.7 after the tree
+     - -2.69 after the tree
+     - repaired to 10 ps
+     - not run
+     - not run
+     - as base3
+     - :doc:`base3`
+   * - exp1, base4, base5, base6
+     - as base3, one tree with the gates hoisted
+     - exp1 tree only; base4 global route; base5 and base6 clock tree
+     - exp1 -71.5 before repair; base4 -25.0 after the tree, -69.0 at global route; base5 and base6 -25.0 after the tree
+     - base4 -0.42 after the tree, -9.26 at global route
+     - repaired to 10 ps (6,894 to 6,937 hold buffers)
+     - 0 at global route (base4)
+     - not run
+     - as base3
+     - :doc:`base4`

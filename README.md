@@ -6,16 +6,23 @@ It is one flat ASAP7 block, `icicle_dmap`, clocked at 1.0 GHz on an aged slow li
 
 ![Clock tree of run base](runs/base_cts.png)
 
-The picture is run `base` after the clock tree (SRAM field on the west, corridor between the rows, computation on the east).
+The picture is run `base` after the clock tree (SRAM field on the west, corridor between the rows, computation on the east); there is no routed picture yet.
 
 ## Status
 
 The RTL is frozen at commit `7e0e13f` (see below).
-The first full pass, run `base`, took the netlist of commit `8bf8093` through the flow to GDS and ran the sign-off command on it; the frozen RTL differs from it by the job input register of `dmap_cancel`, which removed the worst setup paths and is judged after the clock tree in run `base2`.
-The design is not signed off.
-Run `base` passed global routing with no overflow; its detailed routing was stopped in the second pass (30,323 violations after the first), so there is no routed database, GDS or whole sign-off run yet.
-Setup misses the period after the tree by 24 ps (`base`) and 47 ps (`base2`), and by 97 ps at global route in `base2`, mostly through the clock tree's insertion delay and the derate on paths between its branches (see `runs/base2.rst`); the clock spread and clock slew sit at the edge of their targets.
-Figures are from run `base` (RTL `8bf8093`) unless a row names another run.
+The design is not signed off, and the whole sign-off run on a routed layout is still to come.
+
+The furthest run is `base3r`.
+It took the frozen RTL through synthesis, placement, the clock tree and global route with the scripts of commit `27cfd9a` (run `base3`), moved the clock trunk to a rule of double spacing at the default width with `flow/scripts/trunk_rule.tcl`, and ran two passes of the detailed router on it, which left 2,216 violations.
+There is no final database or GDS of it yet.
+`base3`'s own detailed routing, with the trunk at double width and spacing, stood at 12,877 violations after three passes, four fifths of them the kit's rectangles-only rule, and was stopped (`runs/base3.rst`).
+At global route setup misses the period by 69.9 ps (-13.45 ns TNS) at the aged SS corner, spread over `u_cancel`, `u_llr`, `u_tables` and `u_qr`, and the clock slew misses its target (table below).
+
+The scripts at the head of `main` differ from `base3`'s in the clock-tree stage: one tree over the clock gates and the ungated registers with the gates moved up it, a buffer beside each clock port, and the trunk rule at double spacing and default width.
+From `base3`'s placement the new tree gave -69.0 ps and -9.26 ns of TNS at global route against -69.9 ps and -13.45 ns, and took the clock port net from 128 to 35 ps of slew (runs `base4` to `base7`, `runs/base4.rst`); it has not been routed yet.
+`make signoff` at the head builds that tree, so it does not repeat `base3r`.
+Figures are from run `base3` unless a row names another run.
 
 | target | specification | measured | source |
 |---|---|---|---|
@@ -23,20 +30,21 @@ Figures are from run `base` (RTL `8bf8093`) unless a row names another run.
 | latency, every pair incl. tail pairs | at most 136 + S (200 at 16-QAM) | 196 | bench, all runs, RTL `7e0e13f` |
 | longest `cell_ready` low at one cell per 100 cycles, D = 1024 | reported | 127 cycles | bench `+case=slow_input` |
 | bench, coverage, mutants | pass | pass (two survivors listed in the specification) | `signoff --only bench,coverage,mutants`, RTL `7e0e13f` |
-| instances | about 50,000 | 63,900 synthesized, 87,564 after the tree and its repair (5,307 taps, 7,364 hold buffers) | run `base` (open) |
-| SRAM hold buffers (design review R8) | about 5,500 planned | 69 (96 in `base2`) | `scripts/check_final.tcl` |
-| utilization at floorplan, aspect ratio | 56%, at most 1.3 | 56.0%, 1.09 | `scripts/check_floorplan.tcl` |
-| SLVT share of instances | at most 25% | 8.1% (8.5% in `base2`) | `scripts/check_final.tcl` |
-| setup at aged SS after the tree | 0 | -23.6 ps, 55 endpoints (`base2`: -46.7 ps, 184) | placement parasitics, after the tree's repair (open) |
-| setup at aged SS at global route | 0 | `base2`: -97.0 ps, TNS -19.5 ns, all in `u_qr.kept_cs` | global-route parasitics (open) |
-| hold after the tree, both corners | 0 | repaired to 10 ps | the tree's repair, placement parasitics |
-| clock spread over registers and SRAM clock pins | at most 80 ps | 83.3 ps (`base2`: 79.5 ps) | `scripts/check_skew.tcl`, placement estimate (open) |
-| clock slew at sinks | at most 50 ps | 73.6 ps at 6 pins (`base2`: 70.6 ps at 2) | `scripts/check_skew.tcl`, placement estimate (open) |
-| trunk wire on M5 to M7 | at least 95% | 100% of 11,008 um (`base2`: 100% of 10,229 um) | `scripts/check_trunk.tcl`, global-route guides |
-| global route | no overflow | no overflow, 587,052 um (`base2`: 576,798 um) | runs `base`, `base2` |
-| scan chains | 17 by location, flush passes | 10,162 `clk` flops in 16 chains, 231 `pclk` flops in one, flush passes | `make scan-flush` on the netlist after the tree |
+| instances | about 50,000 | 63,895 synthesized, 88,999 at global route (7,402 hold buffers) | `scripts/check_final.tcl` on `base3`'s global-route database (open) |
+| SRAM hold buffers (design review R8) | about 5,500 planned | 96 | `scripts/check_final.tcl`, same database |
+| SLVT share of instances | at most 25% | 8.8% | `scripts/check_final.tcl`, same database |
+| utilization at floorplan, aspect ratio | 56%, at most 1.3 | 56.0%, 1.09 | `scripts/check_floorplan.tcl` (run `base2`; `base3` has the same outline) |
+| setup at aged SS after the tree | 0 | -22.2 ps, 56 endpoints (`base4` to `base7`: -25.0 ps, 39) | placement parasitics, after the tree's repair (open) |
+| setup at aged SS at global route | 0 | -69.9 ps, TNS -13.45 ns (`base4`: -69.0 ps, -9.26 ns) | global-route parasitics (open) |
+| hold after the tree and at global route, both corners | 0 | repaired to 10 ps; +9.6 ps at global route | the flow's repair |
+| clock spread over registers and SRAM clock pins | at most 80 ps | 76.2 ps (`base4` to `base7`: 89.8 ps) | `post_cts.tcl`'s own figure, placement estimate (open for the new tree) |
+| clock slew | at most 50 ps | clk port net 128 ps, two `u_cell_in` leaf pins 67 and 71 ps (`base5` to `base7`: port net 35 ps, the same two pins) | placement estimate (open) |
+| trunk on M5 to M7 | at least 95% | 100% of 10,248 um | `scripts/check_trunk.tcl`, `base3`'s global-route guides |
+| global route | no overflow | no overflow, 577,257 um (`base4`: 575,922 um) | runs `base3`, `base4` |
+| detailed route | no violation | `base3`: 12,877 after three passes (stopped); `base3r`: 2,216 after two | the router's own count (open) |
+| scan chains | 17 by location, flush passes | 10,302 `clk` flops in 16 chains, 231 `pclk` flops in one (`base3`); flush last run on `base`'s netlist after the tree | `flow/scripts/scan_stitch.tcl`, `make scan-flush` |
 | no unknown control output after reset | pass | pass | `make four-state`, RTL `7e0e13f` |
-| routing, antennas, IR drop, DRC, LVS, sign-off timing | see specification | not run | detailed routing of `base` stopped in its second pass |
+| antennas, IR drop, DRC, LVS, sign-off timing | see specification | not run | no final database yet |
 
 Open items stand in `signoff/pending`, each with its figure.
 
