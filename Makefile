@@ -187,6 +187,8 @@ image:
 # CLOCK_TREE_SDC. The scan chains are stitched at the start of the clock-tree stage.
 
 CLOCK_TREE_SDC := $(ROOT)/constraints/icicle_dmap_flow.sdc
+# Detailed routing runs at its own pinned thread count.
+ROUTE_CORES ?= 12
 
 .PHONY: cts grt route final stage-cts stage-grt stage-route stage-final
 cts grt route final: libs
@@ -202,7 +204,8 @@ GRT_HASH := $(call stage_hash,grt,$(config_hash) $(FLOW_SETTINGS) --text $(CTS_H
   flow/scripts/pre_grt.tcl)
 GRT_STAMP := $(STAMPS)/grt.$(GRT_HASH)
 
-ROUTE_HASH := $(call stage_hash,route,$(config_hash) $(FLOW_SETTINGS) --text $(GRT_HASH))
+ROUTE_HASH := $(call stage_hash,route,$(config_hash) $(FLOW_SETTINGS) --text $(GRT_HASH) \
+  --text "$(ROUTE_CORES)" flow/scripts/trunk_rule.tcl)
 ROUTE_STAMP := $(STAMPS)/route.$(ROUTE_HASH)
 
 FINAL_HASH := $(call stage_hash,final,$(config_hash) $(FLOW_SETTINGS) --text $(ROUTE_HASH) \
@@ -230,7 +233,7 @@ $(GRT_STAMP): $(call missing,$(RESULTS)/5_1_grt.odb) | $(CTS_STAMP)
 
 $(ROUTE_STAMP): $(call missing,$(RESULTS)/5_route.odb) | $(GRT_STAMP)
 	@test "$(ROUTE_HASH)" != failed || { echo "route: an input is missing"; exit 1; }
-	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(ORFS) NUM_CORES=$(ROUTE_CORES) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	mkdir -p $(STAMPS)
 	rm -f $(STAMPS)/route.*
 	touch $@

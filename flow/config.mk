@@ -62,16 +62,16 @@ export SKIP_REPORT_METRICS = 1
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(DESIGN_ROOT)/flow/scripts/pre_cts.tcl
 export POST_CTS_TCL = $(DESIGN_ROOT)/flow/scripts/post_cts.tcl
-# One tree over the clock gates and the ungated registers (no insertion delay), which post_cts.tcl
-# reshapes by moving the gates up. No rule from the tree builder: post_cts.tcl gives the trunk its
-# own after repair.
+# No rule from the tree builder: post_cts.tcl gives the trunk its own after repair.
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
-  -root_buf BUFx24_ASAP7_75t_L -apply_ndr none -no_insertion_delay
+  -root_buf BUFx24_ASAP7_75t_L -apply_ndr none
 
 # routing
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export PRE_GLOBAL_ROUTE_TCL = $(DESIGN_ROOT)/flow/scripts/pre_grt.tcl
+# Detailed routing takes the trunk at double spacing and the default width.
+export PRE_DETAIL_ROUTE_TCL = $(DESIGN_ROOT)/flow/scripts/trunk_rule.tcl
 
 # final report
 export PRE_FINAL_REPORT_TCL = $(DESIGN_ROOT)/flow/scripts/final_rc.tcl

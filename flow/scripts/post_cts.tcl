@@ -80,7 +80,14 @@ set ::clock_tree_built 1
 read_sdc $::env(CLOCK_TREE_SDC)
 estimate_parasitics -placement
 
-# tree walks
+# subtree balance
+# The tree builder gives the ungated registers a branch of their own and each of the 70 clock gates
+# a subtree, and leaves them up to 100 ps apart at the registers: the ungated branch early, the
+# gated subtrees anywhere from level with it to 80 ps behind. Each branch that can be delayed as a
+# whole (a clock gate, or a buffer on the trunk whose subtree holds no gate) is a group. A group
+# whose earliest register is more than 5 ps ahead of the latest group's earliest register gets a
+# buffer in front of it, one a round, until none is early. This narrows the spread that the skew
+# target and the hold repair between subtrees see.
 proc tree_sinks {net} {
   set sinks {}
   set queue [list $net]
@@ -121,129 +128,6 @@ proc earliest_arrival {pins} {
   return $earliest
 }
 
-# root buffers at the ports
-# The clock ports are driven by a BUFx4 at the die edge, and the tree's first buffer stands in the
-# middle of its registers, so the port net ran about 100 um with 130 ps of slew. A BUFx24 beside
-# each clock pin drives that wire instead.
-set root_master [[ord::get_db] findMaster BUFx24_ASAP7_75t_L]
-foreach port {clk pclk} {
-  set bterm [$block findBTerm $port]
-  set port_net [$bterm getNet]
-  set boxes {}
-  foreach bpin [$bterm getBPins] {
-    lappend boxes {*}[$bpin getBoxes]
-  }
-  if {![llength $boxes]} {
-    utl::error FLW 953 "post_cts: port $port has no placed pin"
-  }
-  set box [lindex $boxes 0]
-  set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
-  set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
-  set core [$block getCoreArea]
-  set x [expr {min(max($pin_x, [$core xMin]), [$core xMax] - 2000)}]
-  set y [expr {min(max($pin_y, [$core yMin]), [$core yMax] - 2000)}]
-  set buffer [odb::dbInst_create $block $root_master clock_root_$port]
-  set root_net [odb::dbNet_create $block clock_root_net_$port]
-  $root_net setSigType CLOCK
-  foreach iterm [$port_net getITerms] {
-    if {[$iterm isInputSignal]} {
-      $iterm disconnect
-      $iterm connect $root_net
-    }
-  }
-  [$buffer findITerm A] connect $port_net
-  [$buffer findITerm Y] connect $root_net
-  $buffer setLocation $x $y
-  $buffer setPlacementStatus PLACED
-}
-estimate_parasitics -placement
-
-# gate hoist
-# The tree builder runs without insertion delay, so it builds one tree over the clock gates and
-# the ungated registers, and a gate lands on a leaf net beside registers that its own subtree then
-# trails. Each gate moves up the tree to the highest net whose driver still arrives no earlier than
-# the ungated registers' median less the gate's subtree latency. Gated and ungated registers then
-# share the trunk down to there, which the derate needs: with a separate tree for the gates, a path
-# between the two kinds shared only the clock port.
-proc pin_arrival {iterm} {
-  get_property [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] arrival_max_rise
-}
-
-proc driver_arrival {net} {
-  set net_driver [driver $net]
-  if {$net_driver eq "NULL"} {
-    return -inf
-  }
-  return [pin_arrival $net_driver]
-}
-
-set ungated [tree_sinks [$block findNet clk]]
-set arrivals [lsort -real [lmap pin $ungated {get_property [get_pins $pin] arrival_max_rise}]]
-set median [lindex $arrivals [expr {[llength $arrivals] / 2}]]
-utl::info FLW 951 [format "post_cts: %d ungated registers, median arrival %.1f ps" [llength $ungated] $median]
-
-set gates {}
-dict for {name entry} [clock_tree_nets $block clk 0] {
-  foreach iterm [[lindex $entry 0] getITerms] {
-    set inst [$iterm getInst]
-    if {[$iterm isInputSignal] && [string match ICG* [[$inst getMaster] getName]] && [[$iterm getMTerm] getName] eq "CLK"} {
-      lappend gates $iterm
-    }
-  }
-}
-set hoisted 0
-foreach iterm $gates {
-  set inst [$iterm getInst]
-  set sinks [tree_sinks [[$inst findITerm GCLK] getNet]]
-  if {![llength $sinks]} continue
-  set latency [expr {[earliest_arrival $sinks] - [pin_arrival $iterm]}]
-  set wanted [expr {$median - $latency}]
-  set net [$iterm getNet]
-  set chosen $net
-  while {1} {
-    set net_driver [driver $net]
-    if {$net_driver eq "NULL" || ![string match BUF* [[[$net_driver getInst] getMaster] getName]]} break
-    set parent [[[$net_driver getInst] findITerm A] getNet]
-    if {$parent eq "NULL" || [driver_arrival $parent] < $wanted} break
-    set chosen $parent
-    set net $parent
-  }
-  if {$chosen ne [$iterm getNet]} {
-    $iterm disconnect
-    $iterm connect $chosen
-    incr hoisted
-  }
-}
-
-# buffers left without loads
-set dropped 0
-set removed 1
-while {$removed} {
-  set removed 0
-  foreach inst [$block getInsts] {
-    if {![string match BUF* [[$inst getMaster] getName]]} continue
-    set output [$inst findITerm Y]
-    if {$output eq "NULL"} continue
-    set net [$output getNet]
-    if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} continue
-    if {[llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
-      odb::dbInst_destroy $inst
-      odb::dbNet_destroy $net
-      incr removed
-      incr dropped
-    }
-  }
-}
-estimate_parasitics -placement
-utl::info FLW 952 "post_cts: $hoisted gates moved up, $dropped buffers left without loads removed"
-
-# subtree balance
-# Once the gates are hoisted, the gated subtrees and the ungated leaf branches still end up to
-# 100 ps apart at the registers. Each branch that can be delayed as a whole (a clock gate, or a
-# buffer on the trunk whose subtree holds no gate) is a group. A group whose earliest register is
-# more than 5 ps ahead of the latest group's earliest register gets a buffer in front of it, one a
-# round, until none is early. This narrows the spread that the skew target and the hold repair
-# between subtrees see.
 # groups as {input iterm, sink pins}: gates, then ungated trunk branches
 set groups {}
 dict for {name entry} [clock_tree_nets $block clk 1] {
@@ -329,8 +213,8 @@ utl::info FLW 946 [format "post_cts: %d groups, %d delay buffers, earliest regis
 # leaf slew
 # A few leaf nets, mostly behind gates whose registers are spread out, leave their sinks with 60
 # to 90 ps of slew against 50. Each leaf net whose worst sink is over 45 ps is split: a second
-# BUFx24 on the same input takes the sinks nearer to the farthest sink than to the driver, placed
-# at their centre, in up to three rounds. A net with one far sink gets a repeater halfway instead. The tree builder's dummy loads count as sinks here.
+# BUFx24 on the same input takes the half of the sinks farthest from the driver, placed at their
+# centre, in up to three rounds. The tree builder's dummy loads count as sinks here.
 set split_master [[ord::get_db] findMaster BUFx24_ASAP7_75t_L]
 set splits 0
 for {set round 0} {$round < 3} {incr round} {
@@ -349,32 +233,11 @@ dict for {name entry} [clock_tree_nets $block clk 1] {
     lassign [lrange [$iterm getAvgXY] 1 2] x y
     lappend loads [list $iterm [expr {abs($x - $driver_x) + abs($y - $driver_y)}] $x $y]
   }
-  if {$worst <= 45.0 || ![llength $loads]} continue
-  if {[llength $loads] == 1} {
-    set far $loads
-    lassign [lindex $loads 0] iterm distance x y
-    set centre_x [expr {($x + $driver_x) / 2.0}]
-    set centre_y [expr {($y + $driver_y) / 2.0}]
-  } else {
-    lassign [lindex [lsort -real -index 1 $loads] end] seed_iterm seed_distance seed_x seed_y
-    set far {}
-    foreach load $loads {
-      lassign $load iterm distance x y
-      if {abs($x - $seed_x) + abs($y - $seed_y) < $distance} {
-        lappend far $load
-      }
-    }
-    if {[llength $far] == [llength $loads]} {
-      set far [lrange [lsort -real -index 1 $loads] [expr {[llength $loads] / 2}] end]
-    }
-    set centre_x [expr {[tcl::mathop::+ {*}[lmap load $far {lindex $load 2}]] / [llength $far]}]
-    set centre_y [expr {[tcl::mathop::+ {*}[lmap load $far {lindex $load 3}]] / [llength $far]}]
-  }
-  if {[llength $loads] == 1} {
-    set input $net
-  } else {
-    set input [[[$net_driver getInst] findITerm A] getNet]
-  }
+  if {$worst <= 45.0 || [llength $loads] < 2} continue
+  set far [lrange [lsort -real -index 1 $loads] [expr {[llength $loads] / 2}] end]
+  set centre_x [expr {[tcl::mathop::+ {*}[lmap load $far {lindex $load 2}]] / [llength $far]}]
+  set centre_y [expr {[tcl::mathop::+ {*}[lmap load $far {lindex $load 3}]] / [llength $far]}]
+  set input [[[$net_driver getInst] findITerm A] getNet]
   set buffer [odb::dbInst_create $block $split_master clock_split_$splits]
   set split_net [odb::dbNet_create $block clock_split_net_$splits]
   $split_net setSigType CLOCK
@@ -405,6 +268,10 @@ utl::info FLW 948 "post_cts: $splits leaf nets split for slew"
 set sram_lead 15.0
 set sram_target [expr {$floor - $sram_lead}]
 set ::wire_ps_per_um 0.5
+
+proc pin_arrival {iterm} {
+  get_property [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] arrival_max_rise
+}
 
 set candidates {}
 dict for {name entry} [clock_tree_nets $block clk 0] {
@@ -666,11 +533,9 @@ check_placement -verbose
 estimate_parasitics -placement
 
 # trunk rule
-# Every net of the clk tree that feeds only buffers is trunk and gets double spacing. At double
-# width too, the detailed router was left with 10,177 rectangles-only violations after three
-# passes (run base3), and with none at the default width (run base3r). The rule is applied after
-# repair, which can stop on nets that carry a rule (ODB-0445).
-create_ndr -name CLOCK_TRUNK -spacing {*2}
+# Every net of the clk tree that feeds only buffers is trunk and gets double width and spacing.
+# It is applied after repair, which can stop on nets that carry a rule (ODB-0445).
+create_ndr -name CLOCK_TRUNK -width {*2} -spacing {*2}
 set trunk 0
 dict for {name entry} [clock_tree_nets $block clk 1] {
   lassign $entry net buffers gates sinks
