@@ -187,7 +187,8 @@ image:
 # CLOCK_TREE_SDC. The scan chains are stitched at the start of the clock-tree stage.
 
 CLOCK_TREE_SDC := $(ROOT)/constraints/icicle_dmap_flow.sdc
-# Detailed routing runs at its own pinned thread count.
+# The clock tree and detailed routing run at their own pinned thread counts, those of run base3r.
+CTS_CORES ?= 6
 ROUTE_CORES ?= 12
 
 .PHONY: cts grt route final stage-cts stage-grt stage-route stage-final
@@ -197,7 +198,7 @@ cts grt route final: libs
 ifneq ($(filter stage-%,$(MAKECMDGOALS)),)
 CTS_HASH := $(call stage_hash,cts,$(config_hash) $(FLOW_SETTINGS) --text $(PLACE_HASH) \
   flow/scripts/pre_cts.tcl flow/scripts/scan_stitch.tcl flow/scripts/post_cts.tcl \
-  $(CLOCK_TREE_SDC) constraints/icicle_dmap_func.sdc /opt/signoff/sdc.tcl)
+  $(CLOCK_TREE_SDC) constraints/icicle_dmap_func.sdc /opt/signoff/sdc.tcl --text "$(CTS_CORES)")
 CTS_STAMP := $(STAMPS)/cts.$(CTS_HASH)
 
 GRT_HASH := $(call stage_hash,grt,$(config_hash) $(FLOW_SETTINGS) --text $(CTS_HASH) \
@@ -219,7 +220,7 @@ stage-final: $(FINAL_STAMP)
 
 $(CTS_STAMP): $(call missing,$(RESULTS)/4_cts.odb) | $(PLACE_STAMP)
 	@test "$(CTS_HASH)" != failed || { echo "cts: an input is missing"; exit 1; }
-	CLOCK_TREE_SDC=$(CLOCK_TREE_SDC) $(ORFS) do-cts
+	CLOCK_TREE_SDC=$(CLOCK_TREE_SDC) $(ORFS) NUM_CORES=$(CTS_CORES) do-cts
 	mkdir -p $(STAMPS)
 	rm -f $(STAMPS)/cts.*
 	touch $@
