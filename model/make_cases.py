@@ -730,7 +730,9 @@ def config_commit():
     case.idle(300)
     data = case.block(9, truncate=12, last_index=-1)
     assert not case.write(model.ADDRESS_ROTATION, model.pack([(QPSK_ROTATION[1], 16), (QPSK_ROTATION[0], 16)]))
-    case.send(data.words, 9, first_index=-1, last_index=23)
+    # the rest of the same block, cells 12 to 23, so that it is one legal block split by the write
+    case.send(data.words[12:], 9, first_index=-1, last_index=11)
+    assert case.model.registers.status == 0, "the block split by the ROTATION write must end without an error"
     case.block(10)
     case.read(model.ADDRESS_ROTATION)
     assert not case.write(model.ADDRESS_COMMIT, 1)
