@@ -6,6 +6,8 @@ The plan was reviewed against the requirements before design work began, by revi
 They worked concrete cases through it by hand and ran nothing.
 Findings R10 to R14 come from a second review of the plan.
 Each finding below was fixed in the plan, and the last column names the test or run that covers it.
+R10 to R14 were run again on the frozen RTL, each together with a copy of the RTL in which its fix was taken out (three lanes allowed, a set loaded while its pairs are in flight, a staging write that takes effect without COMMIT, port gating from the unregistered synchronizer output, and ``llr_first`` one word late or not held).
+Every named run passed on the design and failed on the faulty copy.
 The bench runs are the ``+case=`` runs of ``tb/icicle_dmap_tb.sv``, whose cases ``model/make_cases.py`` writes.
 
 .. list-table::

@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Elaborate copies of rtl/ with LANES set to 3, 4 and 7; only 4 may elaborate
+# Elaborate copies of rtl/ with LANES set to 3, 4 and 7: 4 must elaborate, 3 and 7 must be refused
 #
 # Usage: scripts/check_lanes.sh [RTL_DIR], rtl/ by default.
 
