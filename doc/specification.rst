@@ -462,7 +462,7 @@ The frozen netlist synthesizes to 63,895 cells with four lanes (run ``base2``) a
 Three lanes would bring the count nearest the plan, but they miss the latency bound of tail cells (design review R10) and the 64-cycle sustained throughput of the specification's workload, so four lanes are kept and the excess is listed as open in ``signoff/pending``.
 The package accepts 5 and 6 lanes as well, but neither is built or part of the bench's runs.
 A bench run of ``workload`` with each showed that they elaborate and meet the latency bound, and that both miss the bench's sustained throughput of S cycles a pair by a fraction of a cycle (764 words in 39,720 cycles at five lanes, against 52 a pair, and in 32,889 cycles at six, against 43).
-The pair pipeline outside the search therefore leaves a small gap between searches at these counts, which is open and would need work before either is chosen.
+The cause has not been traced. It is open, and would need work before either count is chosen.
 The preparation units were rewritten once already for size, from about 60,000 cells to about 21,000, by sharing their multipliers over a 21-cycle initiation interval and normalizing the Gram matrix to 11 bits.
 
 Verification
