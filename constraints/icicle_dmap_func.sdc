@@ -93,6 +93,11 @@ set_input_delay {*}$apb -max 5500 [get_ports {scan_in[16]}]
 set_input_delay {*}$apb -min 0 [get_ports {scan_in[16]}]
 set_output_delay {*}$apb -max 5500 [get_ports {scan_out[16]}]
 set_output_delay {*}$apb -min 0 [get_ports {scan_out[16]}]
+# With scan_en at 0 no scan flop captures its SI pin, and the chain ends carry nothing that is
+# used, so their 5.5 ns budgets against the 1 ns core clock have no setup meaning here. The shift
+# mode signs off setup through every scan port at 10 ns, and this mode keeps their hold checks.
+set_false_path -setup -from [get_ports {scan_in[*]}]
+set_false_path -setup -to [get_ports {scan_out[*]}]
 
 # clock crossings
 # clk and pclk are asynchronous. The acknowledge and status cross from clk to pclk through two-flop

@@ -7,9 +7,10 @@ import sys
 import klayout.db as db
 import klayout.lay as lay
 
-if len(sys.argv) != 4:
-    sys.exit("usage: layout_image.py DEF PNG PIXELS")
+if len(sys.argv) not in (4, 5) or (len(sys.argv) == 5 and sys.argv[4] != "routing"):
+    sys.exit("usage: layout_image.py DEF PNG PIXELS [routing]")
 def_file, png_file, pixels = sys.argv[1], sys.argv[2], int(sys.argv[3])
+routing = len(sys.argv) == 5
 if not os.path.isfile(def_file):
     sys.exit(f"layout_image: no file {def_file}")
 
@@ -26,10 +27,13 @@ view = lay.LayoutView()
 view.load_layout(def_file, options, True)
 view.max_hier()
 
-# supply straps above M4 hide the cells
+# supply straps above M4 hide the cells; a routing picture shows the signal layers M2 to M7 only
+signal_layers = ("M2", "M3", "M4", "M5", "M6", "M7")
 for layer in view.each_layer():
-    name = layer.source_layer or ""
-    if layer.source_name and any(metal in layer.source_name for metal in ("M5", "M6", "M7", "M8", "M9", "V4", "V5", "V6", "V7", "V8")):
+    source = layer.source_name or ""
+    if routing:
+        layer.visible = any(source.startswith(metal) for metal in signal_layers) and "VIA" not in source.upper()
+    elif any(metal in source for metal in ("M5", "M6", "M7", "M8", "M9", "V4", "V5", "V6", "V7", "V8")):
         layer.visible = False
 
 view.zoom_fit()
