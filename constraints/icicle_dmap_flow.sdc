@@ -18,5 +18,6 @@ unset_case_analysis [get_ports scan_en]
 # something at the shift mode's 10 ns. Setup through them is signed off in the shift mode, and
 # implementation keeps their hold repair and the slew repair of the scan_en net.
 set_false_path -setup -from [get_ports {scan_en scan_in[*]}]
+
 # Same for the chain ends.
 set_false_path -setup -to [get_ports {scan_out[*]}]

@@ -16,6 +16,7 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 # mode
 # Scan is off in functional use: scan_en and scan_mode are held low by the system.
 set_case_analysis 0 [get_ports scan_en]
+
 # scan_mode is low as well, so the reset synchronizers are not bypassed.
 set_case_analysis 0 [get_ports scan_mode]
 
@@ -97,16 +98,21 @@ set_output_delay {*}$apb -min 0 [get_ports {scan_out[16]}]
 # used, so their 5.5 ns budgets against the 1 ns core clock have no setup meaning here. The shift
 # mode signs off setup through every scan port at 10 ns, and this mode keeps their hold checks.
 set_false_path -setup -from [get_ports {scan_in[*]}]
+
+# The chain ends likewise carry nothing that is used in this mode.
 set_false_path -setup -to [get_ports {scan_out[*]}]
 
 # clock crossings
 # clk and pclk are asynchronous. The acknowledge and status cross from clk to pclk through two-flop
 # synchronizers, so the path is bounded to one core period and has no hold check.
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
+
 # The request and the words held under it cross from pclk to clk, bounded the same way.
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
+
 # Hold has no meaning between asynchronous clocks, clk to pclk.
 set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
+
 # Nor from pclk to clk.
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
 
@@ -114,9 +120,12 @@ set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
 # rst_n asserts asynchronously into the core reset synchronizer (and its scan bypass), so it has no
 # input delay: bound its wire delay to one core period and drop hold.
 set_max_delay 1000 -ignore_clock_latency -from [get_ports rst_n]
+
 # Hold has no meaning for an asynchronous reset.
 set_false_path -hold -from [get_ports rst_n]
+
 # presetn asserts asynchronously into the APB reset synchronizer (and its scan bypass), bounded like rst_n.
 set_max_delay 1000 -ignore_clock_latency -from [get_ports presetn]
+
 # Nor for presetn.
 set_false_path -hold -from [get_ports presetn]

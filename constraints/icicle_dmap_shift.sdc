@@ -16,6 +16,7 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 # mode
 # The tester holds scan_en high while it shifts the chains.
 set_case_analysis 1 [get_ports scan_en]
+
 # The tester holds scan_mode high in every test mode, which bypasses the reset synchronizers.
 set_case_analysis 1 [get_ports scan_mode]
 
@@ -96,10 +97,13 @@ set_output_delay {*}$apb -min 0 [get_ports {scan_out[16]}]
 # clk and pclk are asynchronous. The acknowledge and status cross from clk to pclk through two-flop
 # synchronizers, so the path keeps the functional bound of one core period and has no hold check.
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
+
 # The request and the words held under it cross from pclk to clk, bounded the same way.
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
+
 # Hold has no meaning between asynchronous clocks, clk to pclk.
 set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
+
 # Nor from pclk to clk.
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
 
@@ -107,14 +111,19 @@ set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
 # rst_n is asynchronous and reaches the core's reset logic through the synchronizer's scan bypass, so
 # it has no input delay: bound its delay to one core period and drop hold.
 set_max_delay 1000 -ignore_clock_latency -from [get_ports rst_n]
+
 # Hold has no meaning for an asynchronous reset.
 set_false_path -hold -from [get_ports rst_n]
+
 # presetn reaches the APB reset logic through its own bypass, bounded like rst_n.
 set_max_delay 1000 -ignore_clock_latency -from [get_ports presetn]
+
 # Nor for presetn.
 set_false_path -hold -from [get_ports presetn]
+
 # The scan bypass hands rst_n straight to the reset gating of cell_ready and llr_valid, whose output
 # budget counts from the shift clock, so that feed-through gets one shift period instead.
 set_max_delay 10000 -ignore_clock_latency -from [get_ports rst_n] -to [get_ports {cell_ready llr_valid}]
+
 # presetn reaches apb_pready the same way.
 set_max_delay 10000 -ignore_clock_latency -from [get_ports presetn] -to [get_ports apb_pready]
