@@ -387,18 +387,17 @@ Clock tree
 ==========
 
 ``clk`` enters at the middle of the compute region's south edge.
-A BUFx24 beside each clock pin drives the wire to the tree, since the port's own driver is weak.
-The tree builder makes one tree over the 70 clock gates and the ungated registers, with BUFx24 buffers and clock wires estimated on M5, and ``flow/scripts/post_cts.tcl`` then reshapes it.
+The tree builder makes the tree with BUFx24 buffers and clock wires estimated on M5, with the ungated registers on a branch of their own and a subtree for each of the 70 clock gates, and ``flow/scripts/post_cts.tcl`` then completes it.
 
-* It moves each clock gate up the tree, to the highest net whose driver still arrives no earlier than the ungated registers' median arrival less the gate's own subtree latency. Gated and ungated registers then share the trunk down to that point, so the 5% derate only acts below it. With a separate tree for the gates, a path between the two kinds shared only the clock port and lost about 45 ps to the derate.
 * It balances the subtrees. Each clock gate's subtree and each trunk branch without a gate is a group, and a group whose earliest register is more than 5 ps ahead of the latest group's earliest register gets a delay buffer in front of it, one a round.
-* It splits leaf nets whose worst sink has over 45 ps of slew.
+* It splits leaf nets whose worst sink has over 45 ps of slew, in up to three rounds. A leaf net with a single sink is not split, which leaves one ``u_cell_in`` clock pin at 148 ps after routing (run ``base3r``).
 * It hangs the SRAM clock pins on the register tree. Each SRAM has its own chain of BUFx24 from a trunk net chosen by arrival, with delay buffers in front until the pin arrives about 15 ps ahead of the earliest register. The early SRAM clock gives the bank reads that time and keeps the hold repair on the 1,104 SRAM inputs small.
-* It delays a gated group whose worst setup path ends in it while every path it launches has at least 50 ps of slack, one buffer a round, as long as the spread stays 8 ps inside its target. The kept Givens coefficients of ``u_qr`` are such a group.
+* It delays a gated group whose worst setup path ends in it while every path it launches keeps 30 ps of slack, one buffer a round, as long as the spread stays 8 ps inside its target. The kept Givens coefficients of ``u_qr`` are such a group.
 * It reads the SDC again with the tree built, so the port budgets count from the mean arrival at the registers, and repairs setup and hold from there (hold to 10 ps).
 
-Trunk nets (those that feed only buffers) get a rule of double spacing and route on M5 to M7, and the leaf nets route with the signals.
-The trunk keeps the default width, because at double width the detailed router left about 10,000 violations of the kit's rectangles-only rule where the wide segments meet the buffers' via stacks, and none at the default width.
+Trunk nets (those that feed only buffers) get a rule of double width and spacing and route on M5 to M7 in global routing, and the leaf nets route with the signals.
+Ahead of detailed routing ``flow/scripts/trunk_rule.tcl`` moves the trunk to a rule of double spacing at the default width, because at double width the detailed router left about 10,000 violations of the kit's rectangles-only rule where the wide segments meet the buffers' via stacks, and none at the default width.
+One tree over the gates and the ungated registers with the gates moved up it, and a buffer beside each clock port, was tried from the same placement (runs ``base4`` to ``base7``), but spread ``clk`` over 82.5 ps and ``pclk`` over 106 ps, so it is not used.
 ``scripts/check_skew.tcl`` measures the spread of arrivals over every register and SRAM clock pin (at most 80 ps) and ``scripts/check_trunk.tcl`` the share of trunk wire on M5 to M7 (at least 95%).
 
 Floorplan
@@ -450,7 +449,7 @@ Hold is timed on that set and on the kit's FF libraries.
 Both have 5% OCV on cells and nets, and the SRAM, whose Liberty view is typical only, has 10%, so every SRAM timing figure is an estimate.
 The constraints (``constraints/icicle_dmap_func.sdc`` and ``constraints/icicle_dmap_shift.sdc``) set 30 ps setup and 10 ps hold uncertainty on ``clk``, 300 and 10 ps on ``pclk``, 80 ps maximum transition on data and 50 ps on clock paths, and port budgets against the mean clock arrival: 450 ps on the cell port, 400 ps on the LLR port and 5.5 ns on APB and scan.
 Crossings between the clocks and the asynchronous reset inputs are bounded by one core period with ``set_max_delay -ignore_clock_latency`` and have no hold check.
-Implementation reads ``constraints/icicle_dmap_flow.sdc``, the functional constraints with ``scan_en`` left free, so that placement and the tree also repair the shift paths' hold and the ``scan_en`` net's slew. Setup from the scan inputs and to the scan outputs is left to the shift mode there, since their 5.5 ns budgets only fit its 10 ns clocks.
+Implementation reads ``constraints/icicle_dmap_flow.sdc``, the functional constraints with ``scan_en`` left free, so that placement and the tree also repair the shift paths' hold and the ``scan_en`` net's slew. Setup from the scan inputs and to the scan outputs is left to the shift mode there and in the functional mode, since their 5.5 ns budgets only fit the shift mode's 10 ns clocks, and with ``scan_en`` at 0 no scan flop captures its SI pin.
 LVT is the main flavour, and SLVT is held to 25% of the instances.
 Signals route on M2 to M7.
 

@@ -139,7 +139,7 @@ The record of each run that decided something is beside this file.
      - 12,877 routing violations after three passes
      - 63,895 synthesized, 88,999 at global route
      - :doc:`base3`
-   * - base3r
+   * - base3r (15 threads)
      - as base3, trunk at double spacing and default width
      - detailed route, two passes
      - as base3 at global route
@@ -149,6 +149,16 @@ The record of each run that decided something is beside this file.
      - 2,216 routing violations after two passes
      - as base3
      - :doc:`base3`
+   * - base3r (12 threads)
+     - as base3, trunk at double spacing and default width (flow of d3d4323)
+     - GDS, whole sign-off run
+     - -29.4 (sign-off, functional SDC of 4ca35ae; -5,006 through the scan ports before it)
+     - -2.10
+     - +2.6 ps at the fast corner, all corners and both modes pass
+     - 0 at global route
+     - 0 routing violations after seven passes, no DRC marker in 80 of 399 windows
+     - 63,887 synthesized, 88,999 final
+     - :doc:`base3r`
    * - base3o
      - as base3, previous tree script (control)
      - clock tree

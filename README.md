@@ -4,47 +4,45 @@ Icicle-DMAP is the rotated-constellation 2x2 MIMO demapper of a DVB-T2/NGH recei
 It pairs the two cells that carry each rotated symbol, cancels the other symbols that share them with a per-cell MMSE estimate, reduces the pair to a 4x4 real triangle by Givens rotations and scores all 256 candidates (16 at QPSK) on four search lanes, returning eight 6-bit max-log LLRs a pair.
 It is one flat ASAP7 block, `icicle_dmap`, clocked at 1.0 GHz on an aged slow library, with eight 256x128 SRAM banks and an APB register file.
 
-![Clock tree of run base](runs/base_cts.png)
+![Routed layout of run base3r](runs/base3r_route.png)
 
-The picture is run `base` after the clock tree (SRAM field on the west, corridor between the rows, computation on the east); there is no routed picture yet.
+The picture is run `base3r` after detailed routing, signal layers M2 to M7 (SRAM field on the west, corridor between the rows, computation on the east).
 
 ## Status
 
 The RTL is frozen at commit `7e0e13f` (see below).
-The design is not signed off, and the whole sign-off run on a routed layout is still to come.
+The design is not signed off.
 
-The furthest run is `base3r`.
-It took the frozen RTL through synthesis, placement, the clock tree and global route with the scripts of commit `27cfd9a` (run `base3`), moved the clock trunk to a rule of double spacing at the default width with `flow/scripts/trunk_rule.tcl`, and ran two passes of the detailed router on it, which left 2,216 violations.
-There is no final database or GDS of it yet.
-`base3`'s own detailed routing, with the trunk at double width and spacing, stood at 12,877 violations after three passes, four fifths of them the kit's rectangles-only rule, and was stopped (`runs/base3.rst`).
-At global route setup misses the period by 69.9 ps (-13.45 ns TNS) at the aged SS corner, spread over `u_cancel`, `u_llr`, `u_tables` and `u_qr`, and the clock slew misses its target (table below).
-
-The scripts at the head of `main` differ from `base3`'s in the clock-tree stage: one tree over the clock gates and the ungated registers with the gates moved up it, a buffer beside each clock port, and the trunk rule at double spacing and default width.
-From `base3`'s placement the new tree gave -69.0 ps and -9.26 ns of TNS at global route against -69.9 ps and -13.45 ns, and took the clock port net from 128 to 35 ps of slew (runs `base4` to `base7`, `runs/base4.rst`); it has not been routed yet.
-`make signoff` at the head builds that tree, so it does not repeat `base3r`.
-Figures are from run `base3` unless a row names another run.
+Run `base3r` took the frozen RTL to GDS with the flow of commit `d3d4323`, and `signoff run signoff/icicle_dmap.toml` ran on it whole, in both modes at the aged SS, TT and FF corners (`runs/base3r.rst`, the tool's lines in `runs/base3r_signoff.txt`).
+Routing, DRC, LVS, antennas, IR drop, power, placement, macros, grid, gatesim, equivalence with the synthesized netlist, structure, crossings, corners, parasitics, the SDC checks, bench, coverage and mutants pass.
+Setup at the aged SS corner, slew, one clock pin's slew, the comparison with the RTL and the figure record are open, each in `signoff/pending` with its figure.
+The functional SDC changed after the whole run (no setup through the scan ports in the functional mode, commit `4ca35ae`, and one comment for each exception, commit `8bab91a`); slack and the SDC checks were run again on `base3r` with it.
+`make signoff` at the head builds `base3r`'s flow: the same scripts, settings and thread counts, and a functional SDC whose exceptions the flow's SDC already held. A rebuild from a clean checkout has not been run yet.
+Figures are from run `base3r` unless a row names another run.
 
 | target | specification | measured | source |
 |---|---|---|---|
 | sustained 16-QAM throughput, four lanes | at most 64 cycles a pair | 64.00 | bench `+case=workload`, RTL `7e0e13f` |
 | latency, every pair incl. tail pairs | at most 136 + S (200 at 16-QAM) | 196 | bench, all runs, RTL `7e0e13f` |
 | longest `cell_ready` low at one cell per 100 cycles, D = 1024 | reported | 127 cycles | bench `+case=slow_input` |
-| bench, coverage, mutants | pass | pass (two survivors listed in the specification) | `signoff --only bench,coverage,mutants`, RTL `7e0e13f` |
-| instances | about 50,000 | 63,895 synthesized, 88,999 at global route (7,402 hold buffers) | `scripts/check_final.tcl` on `base3`'s global-route database (open) |
-| SRAM hold buffers (design review R8) | about 5,500 planned | 96 | `scripts/check_final.tcl`, same database |
-| SLVT share of instances | at most 25% | 8.8% | `scripts/check_final.tcl`, same database |
-| utilization at floorplan, aspect ratio | 56%, at most 1.3 | 56.0%, 1.09 | `scripts/check_floorplan.tcl` (run `base2`; `base3` has the same outline) |
-| setup at aged SS after the tree | 0 | -22.2 ps, 56 endpoints (`base4` to `base7`: -25.0 ps, 39) | placement parasitics, after the tree's repair (open) |
-| setup at aged SS at global route | 0 | -69.9 ps, TNS -13.45 ns (`base4`: -69.0 ps, -9.26 ns) | global-route parasitics (open) |
-| hold after the tree and at global route, both corners | 0 | repaired to 10 ps; +9.6 ps at global route | the flow's repair |
-| clock spread over registers and SRAM clock pins | at most 80 ps | 76.2 ps (`base4` to `base7`: 89.8 ps) | `post_cts.tcl`'s own figure, placement estimate (open for the new tree) |
-| clock slew | at most 50 ps | clk port net 128 ps, two `u_cell_in` leaf pins 67 and 71 ps (`base5` to `base7`: port net 35 ps, the same two pins) | placement estimate (open) |
-| trunk on M5 to M7 | at least 95% | 100% of 10,248 um | `scripts/check_trunk.tcl`, `base3`'s global-route guides |
-| global route | no overflow | no overflow, 577,257 um (`base4`: 575,922 um) | runs `base3`, `base4` |
-| detailed route | no violation | `base3`: 12,877 after three passes (stopped); `base3r`: 2,216 after two | the router's own count (open) |
-| scan chains | 17 by location, flush passes | 10,302 `clk` flops in 16 chains, 231 `pclk` flops in one (`base3`); flush last run on `base`'s netlist after the tree | `flow/scripts/scan_stitch.tcl`, `make scan-flush` |
-| no unknown control output after reset | pass | pass | `make four-state`, RTL `7e0e13f` |
-| antennas, IR drop, DRC, LVS, sign-off timing | see specification | not run | no final database yet |
+| bench, coverage, mutants | pass | pass (lines 100%, branches 99.8%; two mutant survivors listed in the specification) | whole sign-off run |
+| setup at aged SS, 1.0 GHz | 0 | -29.4 ps, 187 endpoints, TNS -2.10 ns (open) | `signoff --only slack`, SDC of `4ca35ae` |
+| hold, every corner and mode | 0 | +2.6 ps (FF) | whole sign-off run |
+| shift mode at 100 MHz | 0 | setup +305 ps, hold +2.6 ps | whole sign-off run |
+| slew | at most 80 ps | 309 pins over at aged SS, `scan_out` up to 308 ps (open) | whole sign-off run |
+| clock slew | at most 50 ps | 148.1 ps at one `u_cell_in` clock pin (open) | whole sign-off run |
+| clock spread over registers and SRAM clock pins | at most 80 ps | clk 81.3 ps (open), pclk 16.2 ps | `scripts/check_skew.tcl` with the final SPEF |
+| trunk on M5 to M7 | at least 95% | 93.5% of 10,340 um (open; 100% in the global-route guides) | `scripts/check_trunk.tcl` on the final database |
+| instances | about 50,000 | 63,887 synthesized, 88,999 final (7,402 hold buffers) (open) | `scripts/check_final.tcl` |
+| SRAM hold buffers (design review R8) | about 5,500 planned | 96 | `scripts/check_final.tcl` |
+| SLVT share of instances | at most 25% | 8.8% | `scripts/check_final.tcl` |
+| utilization at floorplan, aspect ratio | 56%, at most 1.3 | 56.0%, 1.09 | `scripts/check_floorplan.tcl` |
+| detailed route | no violation | 0 after seven passes, 452,960 um | whole sign-off run |
+| DRC, LVS, antennas | clean | clean (DRC on 80 of 399 windows, as the command draws them) | whole sign-off run |
+| IR drop, bumps on a 50 um grid, SRAMs at 2 mW | at most 3% | 2.97% at 60.5 mW | whole sign-off run |
+| scan chains | 17 by location, flush passes | 16 `clk` chains and one `pclk` chain; flush passes on the final netlist | `flow/scripts/scan_stitch.tcl`, `make scan-flush` |
+| no unknown control output after reset | pass | pass | `make four-state` |
+| final netlist against the RTL | proved or simulated | 334 of 10,764 registers differ or undecided (open) | whole sign-off run |
 
 Open items stand in `signoff/pending`, each with its figure.
 
