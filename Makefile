@@ -176,9 +176,11 @@ ci: bench mutants
 # Layout picture of a saved database
 IMAGE_ODB ?= $(PLACED_ODB)
 IMAGE_PNG ?= $(BUILD)/layout.png
+IMAGE_PIXELS ?= 480
+IMAGE_MODE ?=
 image:
 	ODB=$(IMAGE_ODB) DEF=$(BUILD)/layout.def openroad -exit -no_splash scripts/write_def.tcl
-	$(PYTHON_EXE) scripts/layout_image.py $(BUILD)/layout.def $(IMAGE_PNG) 480
+	$(PYTHON_EXE) scripts/layout_image.py $(BUILD)/layout.def $(IMAGE_PNG) $(IMAGE_PIXELS) $(IMAGE_MODE)
 
 # ---------------------------------------------------------------------------
 # Clock tree, routing and final stages
@@ -190,9 +192,13 @@ CLOCK_TREE_SDC := $(ROOT)/constraints/icicle_dmap_flow.sdc
 # The clock tree and detailed routing run at their own pinned thread counts, those of run base3r.
 CTS_CORES ?= 6
 ROUTE_CORES ?= 12
+ECO_CORES ?= 8
+ECO_VARIANT := $(FLOW_VARIANT)_eco
+ECO_RESULTS := $(WORK_HOME)/results/asap7/icicle_dmap/$(ECO_VARIANT)
+ECO_LOGS := $(WORK_HOME)/logs/asap7/icicle_dmap/$(ECO_VARIANT)
 
-.PHONY: cts grt route final stage-cts stage-grt stage-route stage-final
-cts grt route final: libs
+.PHONY: cts grt route final eco stage-cts stage-grt stage-route stage-final stage-eco
+cts grt route final eco: libs
 	$(MAKE) --no-print-directory stage-$@
 
 ifneq ($(filter stage-%,$(MAKECMDGOALS)),)
@@ -213,10 +219,15 @@ FINAL_HASH := $(call stage_hash,final,$(config_hash) $(FLOW_SETTINGS) --text $(R
   flow/scripts/final_rc.tcl)
 FINAL_STAMP := $(STAMPS)/final.$(FINAL_HASH)
 
+ECO_HASH := $(call stage_hash,eco,$(config_hash) $(FLOW_SETTINGS) --text $(FINAL_HASH) \
+  --text "$(ECO_CORES)" flow/scripts/eco.tcl)
+ECO_STAMP := $(STAMPS)/eco.$(ECO_HASH)
+
 stage-cts: $(CTS_STAMP)
 stage-grt: $(GRT_STAMP)
 stage-route: $(ROUTE_STAMP)
 stage-final: $(FINAL_STAMP)
+stage-eco: $(ECO_STAMP)
 
 $(CTS_STAMP): $(call missing,$(RESULTS)/4_cts.odb) | $(PLACE_STAMP)
 	@test "$(CTS_HASH)" != failed || { echo "cts: an input is missing"; exit 1; }
@@ -244,6 +255,22 @@ $(FINAL_STAMP): $(call missing,$(RESULTS)/6_final.odb $(RESULTS)/6_final.gds) | 
 	$(ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
 	mkdir -p $(STAMPS)
 	rm -f $(STAMPS)/final.*
+	touch $@
+
+# The ECO round works in a variant of its own, from copies of the final database, SDC and SPEF,
+# and ends with that variant's final report and GDS.
+$(ECO_STAMP): $(call missing,$(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/6_final.gds) | $(FINAL_STAMP)
+	@test "$(ECO_HASH)" != failed || { echo "eco: an input is missing"; exit 1; }
+	rm -rf $(ECO_RESULTS) $(ECO_LOGS)
+	mkdir -p $(ECO_RESULTS) $(ECO_LOGS)
+	cp $(RESULTS)/1_2_yosys.v $(RESULTS)/4_scan.chains $(RESULTS)/5_route.sdc \
+	  $(RESULTS)/6_final.odb $(RESULTS)/6_final.sdc $(RESULTS)/6_final.spef $(ECO_RESULTS)/
+	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) NUM_CORES=$(ECO_CORES) run \
+	  RUN_SCRIPT=$(ROOT)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
+	test -s $(ECO_RESULTS)/6_1_fill.odb
+	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) NUM_CORES=$(ECO_CORES) do-6_final.sdc do-6_report do-gds
+	mkdir -p $(STAMPS)
+	rm -f $(STAMPS)/eco.*
 	touch $@
 endif
 

@@ -11,8 +11,8 @@ set spef $::env(RESULTS_DIR)/6_final.spef
 if {![file isfile $spef]} {
   utl::error FLW 960 "eco: no $spef"
 }
-foreach corner [sta::corners] {
-  read_spef -corner [$corner name] $spef
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $spef
 }
 set_propagated_clock [all_clocks]
 puts "eco: before"
@@ -21,18 +21,31 @@ report_worst_slack -min -digits 1
 report_tns -digits 1
 
 # repair
-# Hold is repaired to 5 ps on the extracted figures, setup on the worst paths only.
+# The resizer estimates the nets it changes from placement, and every other net keeps its
+# extracted parasitics, so the SPEF is read again after the estimate.
 set block [ord::get_db_block]
 set before [dict create]
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [[$inst getMaster] getName]
 }
 remove_fillers
-global_route -start_incremental
 if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
   set_dont_use $::env(DONT_USE_CELLS)
 }
-repair_timing -setup -setup_margin 0 -repair_tns 0 -verbose
+estimate_parasitics -placement
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $spef
+}
+
+# The flow held scan_mode at 0, so it saw the reset bypass nets as constants and left their slew;
+# slew and capacitance are repaired here with both scan controls free, as sign-off's modes see them.
+unset_case_analysis [get_ports scan_mode]
+repair_design -verbose
+set_case_analysis 0 [get_ports scan_mode]
+
+# Setup on every failing endpoint, then hold to 5 ps on the extracted figures. No buffer is
+# removed, since the wires of a removed buffer's nets would be left behind.
+repair_timing -setup -setup_margin 0 -repair_tns 100 -skip_buffer_removal -verbose
 repair_timing -hold -hold_margin 5 -verbose
 
 # Only new and resized cells may move in legalization.
@@ -62,18 +75,15 @@ foreach inst $changed {
     }
   }
 }
-global_route -end_incremental
+# The global router skips every net that keeps its wires, so it plans the changed nets alone.
+set_routing_layers -signal M2-M7 -clock M5-M7
+global_route -congestion_iterations 30 -verbose
 detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -verbose 1
 if {[env_var_exists_and_non_empty FILL_CELLS]} {
   filler_placement $::env(FILL_CELLS)
 }
 global_connect
 check_placement -verbose
-
-estimate_parasitics -global_routing
-puts "eco: after, global-route parasitics"
-report_worst_slack -max -digits 1
-report_worst_slack -min -digits 1
 
 orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
 orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
