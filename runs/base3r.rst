@@ -37,10 +37,10 @@ The figures that passed include no router violation (452,960 um of wire, 747,845
 What the run found:
 
 * Setup in the functional mode timed ``scan_in`` to the scan flops' SI pins and the chain ends to ``scan_out`` against the 1 ns core clock with their 5.5 ns budgets (-5.0 ns). With ``scan_en`` at 0 no SI pin is captured, so the functional SDC now leaves setup through the scan ports to the shift mode, as the flow's SDC already did (commit 4ca35ae). Timed again with that SDC, setup at aged SS misses by 29.4 ps on 187 of 22,229 endpoints (-2.10 ns in all), worst ``u_qr.x1`` to ``u_qr.kept_cs``, and every other slack item passes, hold at all three corners and the whole shift mode included.
-* Slew: 309 pins over 80 ps at aged SS. The chain ends reach ``scan_out`` over long wires (up to 308 ps), which no repair after stitching shortened. A few reset bypass nets behind ``scan_mode`` reach 290 ps, which the flow's SDC holds at 0, so the resizer most likely took those nets for constants.
+* Slew: 309 pins over 80 ps at aged SS. The ``scan_out`` port buffers stand near the chain ends, up to about 200 um from their ports on the south edge (``scan_out_buffer_14`` at 177.9, 131.0 um for a port at 110.5, 0 um), and drive that wire alone (up to 308 ps). A few reset bypass nets behind ``scan_mode`` reach 290 ps, which the flow's SDC holds at 0, so the resizer most likely took those nets for constants.
 * Clock slew: 148.1 ps at ``u_cell_in.store_req_word[90]``'s clock pin, one of the two slow ``u_cell_in`` leaves already seen after the tree (70.6 ps then, with placement estimates).
 * Two of 22 exceptions were read as having no reason where one comment sat between two exceptions. Each now has its own comment, and ``--only exceptions`` passes (commit 8bab91a).
-* ``rtl``: 334 of 10,764 registers differ from the RTL's next state or are undecided (71 differ, in ``u_llr.running``, ``u_tables.sum_flipped`` and ``u_tables.value``). ``gatesim`` passes the bench on the same final netlist and ``equiv`` proves it equal to the synthesized one, so the difference lies between the RTL and synthesis. Its cause is not traced yet.
+* ``rtl``: 334 of 10,764 registers differ from the RTL's next state or are undecided (71 differ, in ``u_llr.running``, ``u_tables.sum_flipped`` and ``u_tables.value``). ``gatesim`` passes the bench on the same final netlist and ``equiv`` proves it equal to the synthesized one. The three arrays of eight entries were inferred as memories and packed into two rows of four entries (``mem.json``: ``running`` 2 x 144 bits), and the flops are named by row, so that netlist ``running[w][36s+b]`` holds RTL entry 4w+s. Pairing by name thus compares RTL entry 1 with netlist entry 4. A Verilator co-simulation of the RTL and ``6_final.v`` over all twelve bench runs (about 750,000 ``clk`` cycles) matched every port on every cycle and every bit of the three arrays under this mapping. Reading the RTL with ``read_slang --no-implicit-memories`` kept ``running`` as one register in a synthesis of ``dmap_llr`` alone; the whole design has not been synthesized with it yet.
 
 Own checks
 ==========

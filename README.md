@@ -42,7 +42,7 @@ Figures are from run `base3r` unless a row names another run.
 | IR drop, bumps on a 50 um grid, SRAMs at 2 mW | at most 3% | 2.97% at 60.5 mW | whole sign-off run |
 | scan chains | 17 by location, flush passes | 16 `clk` chains and one `pclk` chain; flush passes on the final netlist | `flow/scripts/scan_stitch.tcl`, `make scan-flush` |
 | no unknown control output after reset | pass | pass | `make four-state` |
-| final netlist against the RTL | proved or simulated | 334 of 10,764 registers differ or undecided (open) | whole sign-off run |
+| final netlist against the RTL | proved or simulated | 334 of 10,764 registers differ or undecided, from memory rows that pair entries by name wrongly; a co-simulation over every bench case matched (open) | whole sign-off run, `runs/base3r.rst` |
 
 Open items stand in `signoff/pending`, each with its figure.
 
