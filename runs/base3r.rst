@@ -73,10 +73,33 @@ hold WNS, all corners         +9.6 ps            +2.6 ps               +2.6 ps
 clk spread                    79.5 ps            81.3 ps               81.3 ps
 ============================ ================== ===================== ===================
 
+ECO attempt (base3r_eco)
+========================
+
+``flow/scripts/eco.tcl`` ran on copies of ``base3r``'s final database, SDC and SPEF, on 6 threads.
+The first two attempts stopped in the resizer (RSZ-0074) and in incremental global routing (GRT-0703), because a saved database keeps no global routes and the global router skips every net that still has wires.
+The third estimated the changed nets from placement, with every other net on its extracted parasitics, and repaired:
+
+.. code-block:: text
+
+   [INFO RSZ-0038] Inserted 51 buffers in 118 nets.          (slew, both scan controls free)
+   [INFO RSZ-0040] Inserted 88 buffers.
+   [INFO RSZ-0051] Resized 378 instances: 75 up, 0 up match, 0 down, 303 VT
+   [INFO RSZ-0043] Swapped pins on 219 instances.
+   [INFO RSZ-0049] Cloned 3 instances.
+       final | ... |   -2.113 |   -17351.3 |       -2.5 |      3 | u_qr.kept_cs\[0\]\[21\]$_DFFE_PP_/D
+   [INFO RSZ-0032] Inserted 18 hold buffers.
+   [INFO FLW-0961] eco: 498 new or resized cells
+
+So setup went from -29.4 ps on 187 endpoints to -2.1 ps on 3 by the resizer's estimate, and hold was repaired to 5 ps.
+The detailed router then swept the whole die and left 3,333 violations after its first pass, which took an hour on 6 threads, and the run was stopped in the second pass, since it could not reach the final report and a sign-off run within the session.
+Reading the script again found two faults, which we take to account for much of that count, though the violations were not examined: it destroyed the wires of the 303 cells that only changed threshold voltage, whose layouts are the same, and it kept the old wires of the 219 cells whose inputs were swapped and of the 3 cloned gates, which then no longer matched their pins.
+The script now keeps the wires of a threshold-voltage swap, and repairs setup without pin swaps, cloning or buffer removal.
+No routed ECO database exists yet.
+
 What follows
 ============
 
-A scripted ECO on the routed database (``flow/scripts/eco.tcl``) repairs slew with both scan controls free, then setup and hold on the extracted parasitics, and routes only the changed nets.
-Its first attempts stopped in the resizer (RSZ-0074) and in incremental global routing (GRT-0703), because a saved database keeps no global routes, and the global router skips every net that still has wires.
-The script now estimates changed nets from placement and plans them after legalization with a plain global route.
-The tree script should also buffer the chain ends, free ``scan_mode`` for repair, give the ``u_cell_in`` leaf a buffer near its pin, and restrict the trunk rule to longer nets so that pin access does not take the trunk under 95%.
+The next run repeats the ECO with the corrected script on more threads (``make eco``), and times it with the sign-off command.
+
+Before the next full run, the stitching should place the ``scan_out`` port buffers at their ports, the flow's SDC should leave ``scan_mode`` free for repair, the tree script should give a single-load leaf with a slow pin a buffer near that pin, and synthesis should keep the memory-like arrays as registers (``read_slang --no-implicit-memories``). Where the trunk's 674 um on M2 to M4 lie is still to be looked at, before deciding how to keep the trunk over 95%.

@@ -159,6 +159,16 @@ The record of each run that decided something is beside this file.
      - 0 routing violations after seven passes, no DRC marker in 80 of 399 windows
      - 63,887 synthesized, 88,999 final
      - :doc:`base3r`
+   * - base3r_eco
+     - base3r's final database, ``flow/scripts/eco.tcl`` (third attempt)
+     - ECO, stopped in the second routing pass
+     - -2.1 by the resizer's estimate (3 endpoints)
+     - -0.0025 by the same estimate
+     - repaired to 5 ps (18 buffers)
+     - not run
+     - 3,333 routing violations after the first pass
+     - 157 buffers and 3 clones added, 75 sized up, 303 threshold swaps
+     - :doc:`base3r`
    * - base3o
      - as base3, previous tree script (control)
      - clock tree

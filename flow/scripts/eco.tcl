@@ -44,17 +44,35 @@ repair_design -verbose
 set_case_analysis 0 [get_ports scan_mode]
 
 # Setup on every failing endpoint, then hold to 5 ps on the extracted figures. No buffer is
-# removed, since the wires of a removed buffer's nets would be left behind.
-repair_timing -setup -setup_margin 0 -repair_tns 100 -skip_buffer_removal -verbose
+# removed, no pin swapped and no gate cloned, since each leaves wires on an unchanged cell's net
+# that no longer match its pins.
+repair_timing -setup -setup_margin 0 -repair_tns 100 -skip_buffer_removal -skip_pin_swap \
+  -skip_gate_cloning -verbose
 repair_timing -hold -hold_margin 5 -verbose
 
-# Only new and resized cells may move in legalization.
+# Only new and resized cells may move in legalization. A swap to another threshold voltage keeps
+# the cell's layout, so its wires stay.
 set changed {}
+set vt_swaps 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {![dict exists $before $name] || [dict get $before $name] ne [[$inst getMaster] getName]} {
+  set master [[$inst getMaster] getName]
+  if {![dict exists $before $name]} {
     lappend changed $inst
-  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+    continue
+  }
+  set old [dict get $before $name]
+  if {$old ne $master} {
+    regsub {_ASAP7_75t_(L|SL|R)$} $old {} old_base
+    regsub {_ASAP7_75t_(L|SL|R)$} $master {} new_base
+    if {$old_base eq $new_base} {
+      incr vt_swaps
+    } else {
+      lappend changed $inst
+      continue
+    }
+  }
+  if {[$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
   }
 }
@@ -64,7 +82,7 @@ foreach inst [$block getInsts] {
     $inst setPlacementStatus PLACED
   }
 }
-utl::info FLW 961 "eco: [llength $changed] new or resized cells"
+utl::info FLW 961 "eco: [llength $changed] new or resized cells, $vt_swaps threshold-voltage swaps"
 
 # The nets of changed cells are routed again.
 foreach inst $changed {
