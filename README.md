@@ -83,6 +83,7 @@ Our own scripts check what the command does not measure: `scripts/check_floorpla
 | `make libs` | derives the aged SS Liberty set into `build/lib/aged` |
 | `make synth`, `make floorplan`, `make place` | ORFS stages, each redone only when the content of its inputs changes |
 | `make cts`, `make grt`, `make route`, `make final` | clock tree with scan stitching, global route, detailed route, final report and GDS |
+| `make eco` | timing ECO on the final database in the variant `FLOW_VARIANT_eco`, then its final report and GDS (not yet completed on a design) |
 | `make signoff` | everything to GDS, the own checks and the whole sign-off run |
 | `make views` | hand-off views: GDS, LEF, slow and fast Liberty, netlist, SPEF and both SDCs |
 | `make check-floorplan`, `make flow-checks` | floorplan targets and flow checks on the placed database |
@@ -90,6 +91,6 @@ Our own scripts check what the command does not measure: `scripts/check_floorpla
 | `make four-state` | Icarus start-up simulation from unknown registers |
 | `python3 model/make_cases.py` | rewrites the bench cases from the model |
 
-`FLOW_VARIANT` names the build (`base` by default) and `NUM_CORES` its threads; results repeat at a fixed thread count.
+`FLOW_VARIANT` names the build (`base` by default) and `NUM_CORES` its threads; results repeat at a fixed thread count, and the clock tree and detailed routing run at their own pinned counts (`CTS_CORES` 6, `ROUTE_CORES` 12). `make image IMAGE_ODB=... IMAGE_PNG=... IMAGE_MODE=routing` draws a routed database's signal layers.
 `build/` may be a link to a folder outside the checkout; a clean checkout builds everything from committed files.
 `make ci` took about 30 minutes on 15 cores in a fresh clone, more than the 20 that CI aims at, mostly in the floorplan's timing repair and global placement.
