@@ -169,6 +169,16 @@ The record of each run that decided something is beside this file.
      - 3,333 routing violations after the first pass
      - 157 buffers and 3 clones added, 75 sized up, 303 threshold swaps
      - :doc:`base3r`
+   * - base3r_eco (fourth attempt)
+     - as base3r_eco, corrected script, 14 threads
+     - ECO, stopped after the first routing pass
+     - -5.5 by the resizer's estimate (3 endpoints)
+     - -0.0125 by the same estimate
+     - repaired to 5 ps (18 buffers)
+     - not run
+     - 2,176 routing violations after the first pass
+     - 207 cells new or resized, 253 threshold swaps
+     - :doc:`base3r`
    * - base3o
      - as base3, previous tree script (control)
      - clock tree
