@@ -107,7 +107,7 @@ Its first routing pass (36 minutes) still left 2,176 violations, against 3,333 b
    Short                0     96     10    151      1     43
    eolKeepOut           0     60      0    103      0     33
 
-Two thirds of them are metal spacing on M1 and M2, where the new and resized cells meet their neighbours and the wires already there, so the legalization of the changed cells among locked ones is the next thing to look at.
+Two thirds of them are metal spacing on M1 and M2. Where they lie was not examined; the legalization of the changed cells among locked ones is the first suspect.
 No routed ECO database exists yet.
 
 What follows

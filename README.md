@@ -44,7 +44,7 @@ Figures are from run `base3r` unless a row names another run.
 | no unknown control output after reset | pass | pass | `make four-state` |
 | final netlist against the RTL | proved or simulated | 334 of 10,764 registers differ or undecided, from memory rows that pair entries by name wrongly; a co-simulation over every bench case matched (open) | whole sign-off run, `runs/base3r.rst` |
 
-A scripted ECO on the routed database (`make eco`, `flow/scripts/eco.tcl`) brought setup to -2.1 ps on 3 endpoints by the resizer's estimate in its third attempt, but its detailed routing left 3,333 violations after the first pass. With two faults of the script corrected, a fourth attempt estimated -5.5 ps and left 2,176 violations after the first pass, most of them M1 and M2 spacing at the changed cells; both were stopped (`runs/base3r.rst`). There is no routed ECO database yet.
+A scripted ECO on the routed database (`make eco`, `flow/scripts/eco.tcl`) brought setup to -2.1 ps on 3 endpoints by the resizer's estimate in its third attempt, but its detailed routing left 3,333 violations after the first pass. With two faults of the script corrected, a fourth attempt estimated -5.5 ps and left 2,176 violations after the first pass, most of them metal spacing on M1 and M2; both were stopped (`runs/base3r.rst`). There is no routed ECO database yet.
 
 Open items stand in `signoff/pending`, each with its figure.
 
