@@ -24,7 +24,7 @@ The router converged in seven passes and 2 h 28 min, and left no violation:
 
 The first two passes repeat the stopped 15-thread attempt count for count.
 Peak memory was 31 GB, and fill, final report and GDS took a few minutes more.
-The routed layout is ``base3r_route.png`` (signal layers M2 to M7).
+The routed layout is ``base3r_route.png`` (metal layers M2 to M7, supply straps included).
 
 Whole sign-off run
 ==================

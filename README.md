@@ -6,7 +6,7 @@ It is one flat ASAP7 block, `icicle_dmap`, clocked at 1.0 GHz on an aged slow li
 
 ![Routed layout of run base3r](runs/base3r_route.png)
 
-The picture is run `base3r` after detailed routing, signal layers M2 to M7 (SRAM field on the west, corridor between the rows, computation on the east).
+The picture is run `base3r` after detailed routing, metal layers M2 to M7 with their supply straps (SRAM field on the west, corridor between the rows, computation on the east).
 
 ## Status
 
