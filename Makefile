@@ -317,6 +317,8 @@ four-state:
 FINAL_ODB ?= $(ECO_RESULTS)/6_final.odb
 FINAL_SPEF ?= $(ECO_RESULTS)/6_final.spef
 SIGNOFF_OUT ?= $(BUILD)/signoff/icicle_dmap
+# --record renews runs/signoff.csv from this run's figures (never in CI)
+SIGNOFF_FLAGS ?=
 
 .PHONY: signoff own-checks
 own-checks: eco
@@ -333,7 +335,7 @@ own-checks: eco
 signoff: eco
 	status=0; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
-	signoff run signoff/icicle_dmap.toml -D variant=$(ECO_VARIANT) -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT) || status=1; \
+	signoff run signoff/icicle_dmap.toml -D variant=$(ECO_VARIANT) -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) || status=1; \
 	exit $$status
 
 # ---------------------------------------------------------------------------

@@ -89,7 +89,7 @@ Our own scripts check what the command does not measure: `scripts/check_floorpla
 | `make synth`, `make floorplan`, `make place` | ORFS stages, each redone only when the content of its inputs changes |
 | `make cts`, `make grt`, `make route`, `make final` | clock tree with scan stitching, global route, detailed route, final report and GDS |
 | `make eco` | threshold-voltage ECO on the final database in the variant `FLOW_VARIANT_eco` (no routing), then its final report and GDS |
-| `make signoff` | everything to GDS and the ECO round, then the own checks and the whole sign-off run on the ECO round's database |
+| `make signoff` | everything to GDS and the ECO round, then the own checks and the whole sign-off run on the ECO round's database (`SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`) |
 | `make views` | hand-off views: GDS, LEF, slow and fast Liberty, netlist, SPEF and both SDCs |
 | `make check-floorplan`, `make flow-checks` | floorplan targets and flow checks on the placed database |
 | `make scan`, `make scan-flush` | stitches a placed database on its own, and shifts a pattern through each chain |
