@@ -65,6 +65,11 @@ proc box_length {box} {
 }
 
 # length by layer
+# Segments off the trunk layers shorter than half a micron are counted apart as well: they are
+# the detailed router's steps down to the buffers' pins.
+set stub_length [expr {$dbu / 2}]
+set stubs 0
+set stub_total 0
 set lengths {}
 set routed 0
 set guided 0
@@ -81,7 +86,13 @@ foreach net $trunk {
       while {[$paths getNextShape $shape]} {
         set segment [odb::dbWirePathShape_shape_get $shape]
         if {[$segment isVia]} continue
-        dict incr lengths [[$segment getTechLayer] getName] [box_length [$segment getBox]]
+        set layer [[$segment getTechLayer] getName]
+        set length [box_length [$segment getBox]]
+        dict incr lengths $layer $length
+        if {$layer ni $trunk_layers && $length < $stub_length} {
+          incr stubs
+          incr stub_total $length
+        }
       }
     }
   } elseif {[llength [$net getGuides]]} {
@@ -115,6 +126,7 @@ if {$total == 0} {
   exit 1
 }
 set share [expr {double($on_trunk_layers) / $total}]
+puts [format "check_trunk: %d segments under 0.5 um off %s, %.1f um" $stubs [join $trunk_layers -] [expr {$stub_total / double($dbu)}]]
 puts [format "check_trunk: %.1f%% of %.1f um on %s" [expr {100 * $share}] [expr {$total / double($dbu)}] [join $trunk_layers -]]
 if {$share < $least_share} {
   puts [format "FAIL: %.1f%% of the trunk on %s, under %.0f%%" [expr {100 * $share}] [join $trunk_layers -] [expr {100 * $least_share}]]
