@@ -71,7 +71,10 @@ module dmap_llr
   logic [METRIC_W-1:0] merged [8][2];
 
   logic running_clk;
-  logic [METRIC_W-1:0] running [8][2];
+  // The minima are a packed array, so synthesis infers no memory for them. As a memory they were
+  // regrouped into rows of four entries, and the rtl sign-off check paired those flops with the
+  // wrong entries.
+  logic [7:0][1:0][METRIC_W-1:0] running;
   logic running_done;
   info_t running_info;
 

@@ -149,7 +149,10 @@ module dmap_tables
   logic sum_valid;
   logic sum_clk;
   logic outer;
-  logic [HIGH_W-1:0] sum_flipped [8];
+  // sum_flipped and value are packed arrays, so synthesis infers no memory for them. As memories
+  // they were regrouped into rows of four entries, and the rtl sign-off check paired those flops
+  // with the wrong entries.
+  logic [7:0][HIGH_W-1:0] sum_flipped;
   logic [7:0] sum_carry;
   logic [QR_W-1:0] sum_z;
   logic [2:0] sum_table;
@@ -157,7 +160,7 @@ module dmap_tables
   logic sum_narrow;
   logic value_valid;
   logic value_clk;
-  logic [ENTRY_W-1:0] value [8][2];
+  logic [7:0][1:0][ENTRY_W-1:0] value;
   logic [2:0] value_table;
   logic value_narrow;
   logic [TABLE_W-1:0] entry_max;
