@@ -38,6 +38,12 @@ module dmap_lane
   localparam int ROWS = 4 * SQUARE_ROWS;
   localparam int LEVELS = 7;
 
+  // With four lanes, label bits 5:4 are the lane number in both modes, so they are tied off rather than
+  // carried. Synthesis removes a flop with a constant input, and the rtl sign-off check finds no
+  // partner for the RTL's flop when that constant is 1.
+  localparam int LANE_BITS = (LANES == 4) ? 2 : 0;
+  localparam int CARRIED_W = 8 - LANE_BITS;
+
   // Row of a square that takes the cross products m[i]*m[j], j > i. Rows 0, 5, 7 and 8 cover
   // disjoint columns, as do rows 1 and 6.
   localparam int CROSS_ROW [MAGNITUDE_W-1] = '{0, 1, 2, 3, 4, 0, 1, 0, 0};
@@ -61,7 +67,7 @@ module dmap_lane
 
   logic select_valid;
   logic select_clk;
-  logic [7:0] select_label;
+  logic [CARRIED_W-1:0] select_label;
   logic signed [TABLE_W-1:0] select_a;
   logic signed [TABLE_W-1:0] select_b;
   logic signed [RESID_W-1:0] select_c;
@@ -73,18 +79,19 @@ module dmap_lane
   logic signed [RESID_W-1:0] residual_next [4];
   logic residual_valid;
   logic residual_clk;
-  logic [7:0] residual_label;
+  logic [CARRIED_W-1:0] residual_label;
   logic signed [RESID_W-1:0] residual [4];
 
   logic [TOTAL_W-1:0] partial [LEVELS+1][ROWS];
   logic square_valid;
   logic square_clk;
-  logic [7:0] square_label;
+  logic [CARRIED_W-1:0] square_label;
   logic [TOTAL_W-1:0] square_sum;
   logic [TOTAL_W-1:0] square_carry;
 
   logic [TOTAL_W-1:0] total;
   logic metric_clk;
+  logic [CARRIED_W-1:0] metric_label;
 
   // candidate and its points
   assign candidate = CANDIDATE_W'(srch_step) * CANDIDATE_W'(LANES) + CANDIDATE_W'(LANE);
@@ -107,7 +114,7 @@ module dmap_lane
   );
 
   always_ff @(posedge select_clk) begin
-    select_label <= {point_2, point_1};
+    select_label <= {point_2[3:LANE_BITS], point_1};
     select_a <= tbl_a[point_1*TABLE_W +: TABLE_W];
     select_b <= tbl_b[point_2*TABLE_W +: TABLE_W];
     select_c <= tbl_c[point_2*RESID_W +: RESID_W];
@@ -199,8 +206,14 @@ module dmap_lane
   );
 
   always_ff @(posedge metric_clk) begin
-    lane_label <= square_label;
+    metric_label <= square_label;
     lane_metric <= (|total[TOTAL_W-1:METRIC_W]) ? METRIC_MAX : total[METRIC_W-1:0];
+  end
+
+  if (LANE_BITS > 0) begin : g_lane_bits
+    assign lane_label = {metric_label[CARRIED_W-1:4], LANE_BITS'(LANE), metric_label[3:0]};
+  end else begin : g_carried
+    assign lane_label = metric_label;
   end
 
   // The lane has no reset. Its valid flags follow srch_valid, which is low during a core reset, so
