@@ -209,6 +209,16 @@ The record of each run that decided something is beside this file.
      - not run
      - 63,025 synthesized; the rtl check fails 1,676 of 10,065 registers, against 334 of 10,764 on base3r's synthesized netlist
      - :doc:`syn_nim`
+   * - rn0, rn2, rn1
+     - rn0 frozen RTL; rn2 with the packed arrays of 50affb3; rn1 also with the lane labels of 685d6ce
+     - synthesis, sign-off ``rtl`` check on the synthesized netlist
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - 63,895, 62,524 and 63,255 synthesized; the rtl check fails 334 of 10,764 registers on rn0 and none on rn2 (fallback reading, 10,667) or rn1 (10,732)
+     - :doc:`rtl_names`
    * - rebuild1
      - ``make signoff`` in a clean clone: stages of 81d699e (as base3r), ECO round and sign-off of 7494ed6
      - GDS, ECO round, whole sign-off run
