@@ -269,3 +269,13 @@ The record of each run that decided something is beside this file.
      - not run
      - as base3
      - :doc:`base4`
+   * - hold_cause
+     - frozen RTL; ``base3r``'s databases read, hold repair alone on its tree database without hold buffers
+     - clock tree (hold repair only)
+     - -28.2 before hold repair (placement estimates)
+     - -0.90 before hold repair
+     - repaired to 10 ps: 5,640 buffers as built, 4,075 with the ``g_build`` gates one buffer later, 3,604 with ``HB4xp67``
+     - not run
+     - not run
+     - 22,409 added after synthesis in ``base3r``: 10,837 placement slew buffers, 7,402 hold buffers
+     - :doc:`hold_cause`
