@@ -289,3 +289,13 @@ The record of each run that decided something is beside this file.
      - not run
      - 22,409 added after synthesis in ``base3r``: 10,837 placement slew buffers, 7,402 hold buffers
      - :doc:`hold_cause`
+   * - gk1
+     - 53eff67, with ``GPL_KEEP_OVERFLOW = 0`` (not taken)
+     - global placement
+     - not compared
+     - not compared
+     - not run
+     - not run
+     - not run
+     - 63,255 synthesized, 75,785 placed (``head1``: 73,313)
+     - :doc:`gk1`
