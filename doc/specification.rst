@@ -391,10 +391,10 @@ Clock tree
 The tree builder makes the tree with BUFx24 buffers and clock wires estimated on M5, with the ungated registers on a branch of their own and a subtree for each of the 70 clock gates, and ``flow/scripts/post_cts.tcl`` then completes it.
 
 * It balances the subtrees. Each clock gate's subtree and each trunk branch without a gate is a group, and a group whose earliest register is more than 5 ps ahead of the latest group's earliest register gets a delay buffer in front of it, one a round.
-* It splits leaf nets whose worst sink has over 45 ps of slew, in up to three rounds. A leaf net with a single sink more than 40 um from its buffer has the buffer moved to the midpoint between its own driver and the sink instead: in run ``base3r`` such a sink of ``u_cell_in`` sat 98 um from its buffer and reached 148 ps after routing, where placement estimates had it under 45 ps. From ``base3r``'s placement the script moves six such buffers, that one among them, whose sink then reads 24 ps instead of 70 ps with placement estimates and arrives 15 ps later (run ``next4``).
+* It mends leaf nets in up to four rounds. Behind gates whose registers are spread out, the tree builder leaves leaf nets whose registers lie far from their buffer or in two distant clusters, which placement estimates put under 45 ps but routing does not: in run ``base3r`` a register of ``u_cell_in`` 98 um from its buffer read 148 ps after routing, and in run ``head1`` two registers 60 to 90 um away read 122 ps. A leaf net whose registers span more than 40 um, or whose worst estimated slew is over 45 ps, is split at the widest gap between its registers, and the part farther from the driver gets a second BUFx24 at its centre (first three rounds). A leaf buffer whose registers lie together but more than 40 um away moves to 20 um short of their centre on the way from its own driver, so that the distance is covered by the trunk net on M5 to M7, and the tree builder's dummy loads move with it. Run ``leaf5`` gives the effect at global route.
 * It hangs the SRAM clock pins on the register tree. Each SRAM has its own chain of BUFx24 from a trunk net chosen by arrival, with delay buffers in front until the pin arrives about 15 ps ahead of the earliest register. The early SRAM clock gives the bank reads that time and keeps the hold repair on the 1,104 SRAM inputs small.
 * It delays a gated group whose worst setup path ends in it while every path it launches keeps 30 ps of slack, one buffer a round, as long as the spread stays 8 ps inside its target. The kept Givens coefficients of ``u_qr`` are such a group.
-* It reads the SDC again with the tree built, so the port budgets count from the mean arrival at the registers, and repairs setup and hold from there (hold to 10 ps).
+* It reads the SDC again with the tree built, so the port budgets count from the mean arrival at the registers, and repairs setup and hold from there (hold to 10 ps, with the kit's LVT delay cells ``HB1xp67`` to ``HB4xp67`` allowed, which the platform's list of cells not to use otherwise bars).
 
 Trunk nets (those that feed only buffers) get a rule of double width and spacing and route on M5 to M7 in global routing, and the leaf nets route with the signals.
 Ahead of detailed routing ``flow/scripts/trunk_rule.tcl`` moves the trunk to a rule of double spacing at the default width, because at double width the detailed router left about 10,000 violations of the kit's rectangles-only rule where the wide segments meet the buffers' via stacks, and none at the default width.
@@ -463,9 +463,13 @@ Size
 ====
 
 LANES is 4, the smallest count that meets the latency bound for tail cells (see above).
-The frozen netlist synthesizes to 63,895 cells with four lanes (run ``base2``). Counted as the plan counts them, with fill, tap and decap cells aside, the routed design of run ``base3r`` has 83,692 instances (83,684 standard cells and the eight SRAMs), 7,402 of them hold buffers, against the planned 50,000.
-Of those hold buffers, 1,550 feed only scan-in pins and 503 scan-in pins and logic, 2,485 feed only data pins of flops, 2,741 feed logic gates, and 96 lead into SRAM inputs (counted forward through buffers on ``base3r``'s final database).
-The likely cause, not yet measured path by path, is that a direct connection from one flop to the next at the FF corner has less delay than the 10 ps hold uncertainty, the clock spread and the flow's repair margin (20 ps at placement, 10 ps on the tree and at global route) together.
+The frozen RTL synthesized to 63,895 cells with four lanes (run ``base2``), and with the register declarations changed for the sign-off ``rtl`` check (commits 50affb3 and 685d6ce) it synthesizes to 63,255 (run ``rn1``). Counted as the plan counts them, with fill, tap and decap cells aside, the routed design of run ``base3r`` has 83,692 instances (83,684 standard cells and the eight SRAMs), 7,402 of them hold buffers, against the planned 50,000.
+Run ``hold_cause`` (``runs/hold_cause.rst``) sorted the 22,409 instances that ``base3r`` added after synthesis: 10,837 slew buffers from timing-driven placement, 7,402 hold buffers, 1,331 clock-tree buffers and 715 dummy loads, 1,814 other slew buffers and 236 port buffers, among smaller groups.
+The slew buffers answer the 80 ps limit on the aged library. With none of the placer's kept (run ``gk1``), the repair after placement inserted 14,842 instead.
+The hold buffers come mostly from skew between clock-gate groups at the FF corner. The median failing path between two groups sees 27.7 ps of skew, of which 17.7 ps is the 5% derate on the clock paths, against a clock-to-output of about 30 ps that the 10 ps uncertainty and the 10 ps repair margin already take two thirds of.
+The copy of the ``u_tables`` build tables into the search tables alone has 1,366 such endpoints.
+The cell port's data into ``u_cell_in.store_req_word`` is another case: those registers are clocked about 56 ps after the mean arrival that the port budget counts from, so 136 endpoints took 1,000 buffers.
+Allowing the kit's LVT delay cells (``HB1xp67`` to ``HB4xp67``) for hold repair cut the hold buffers on ``base3r``'s tree from 5,640 to 3,604, and at global route on ``head1``'s placement from 7,439 to 4,511 (run ``leaf3``), so the flow now allows them.
 Three lanes would bring the count nearest the plan, but they miss the latency bound of tail cells (design review R10) and the 64-cycle sustained throughput of the specification's workload, so four lanes are kept and the excess is listed as open in ``signoff/pending``.
 The package accepts 5 and 6 lanes as well, but neither is built or part of the bench's runs.
 A bench run of ``workload`` with each showed that they elaborate and meet the latency bound, and that both miss the bench's sustained throughput of S cycles a pair by a fraction of a cycle (764 words in 39,720 cycles at five lanes, against 52 a pair, and in 32,889 cycles at six, against 43).

@@ -4,58 +4,60 @@ Icicle-DMAP is the rotated-constellation 2x2 MIMO demapper of a DVB-T2/NGH recei
 It pairs the two cells that carry each rotated symbol, cancels the other symbols that share them with a per-cell MMSE estimate, reduces the pair to a 4x4 real triangle by Givens rotations and scores all 256 candidates (16 at QPSK) on four search lanes, returning eight 6-bit max-log LLRs a pair.
 It is one flat ASAP7 block, `icicle_dmap`, clocked at 1.0 GHz on an aged slow library, with eight 256x128 SRAM banks and an APB register file.
 
-![Routed layout of run base3r](runs/base3r_route.png)
+![Routed layout of run head1](runs/head1_route.png)
 
-The picture is run `base3r` after detailed routing, metal layers M2 to M7 with their supply straps (SRAM field on the west, corridor between the rows, computation on the east).
+The picture is run `head1` after detailed routing and the ECO round, metal layers M2 to M7 with their supply straps (SRAM field on the west, corridor between the rows, computation on the east).
 
 ## Status
 
-The RTL is frozen at commit `7e0e13f` (see below).
-The design is not signed off: the sign-off command's verdict is OPEN, with nothing failing outright.
-
-`make signoff` ran from a clean checkout (run `rebuild1`, `runs/rebuild1.rst`): the stages of commit `81d699e` rebuilt run `base3r` exactly (the placed, tree, routed and final databases, DEF and netlist are byte for byte the same, the GDS too once its date fields are blanked), and at commit `7494ed6`, whose stage hashes are the same, it went on with the ECO round, the own checks and the whole sign-off run, in both modes at the aged SS, TT and FF corners (the tool's lines in `runs/rebuild1_signoff.txt`).
-The ECO round (`make eco`, `runs/base3r_vt.rst`) swaps 165 cells, 33 of them scan flops, to their SLVT twins and touches no wire.
-On its database 24 checks pass, slack among them (setup +0.06 ps, hold +2.6 ps), and rtl, clocks, electrical and record stay open, each in `signoff/pending` with its figure.
-Figures are from run `rebuild1` (the same as `base3r` where the ECO round changes nothing) unless a row names another run.
+The design is not signed off.
+The latest whole run, `head1` (`runs/head1.rst`), is `make signoff` from a clean checkout with every stage at commit `c4afd3a` and the RTL frozen at `7e0e13f`; its sign-off run went into `runs/signoff.csv` with `--record`.
+Its verdict is SIGNOFF FAIL: slack failed with no pending row (setup -1.2 ps after the ECO round, hold -7.4 ps at FF on the cell port's data), and the record item failed only on its own pending row.
+Open with a pending row: rtl, clocks and electrical.
+23 checks pass, among them bench, coverage, mutants, gatesim, equivalence with the synthesized netlist, LVS, DRC, routing, IR drop and power.
+The run before it, `rebuild1` (`runs/rebuild1.rst`, commit `7494ed6`), met setup (+0.06 ps) and hold (+2.6 ps) with the older flow and was OPEN on rtl, clocks, electrical and record.
+Figures are from run `head1` unless a row names another run, and the tool's lines are in `runs/head1_signoff.txt`.
 
 | target | specification | measured | source |
 |---|---|---|---|
 | sustained 16-QAM throughput, four lanes | at most 64 cycles a pair | 64.00 | bench `+case=workload`, RTL `7e0e13f` |
 | latency, every pair incl. tail pairs | at most 136 + S (200 at 16-QAM) | 196 | bench, all runs, RTL `7e0e13f` |
 | longest `cell_ready` low at one cell per 100 cycles, D = 1024 | reported | 127 cycles | bench `+case=slow_input` |
-| bench, coverage, mutants | pass | pass (lines 100%, branches 99.8%; two mutant survivors listed in the specification) | whole sign-off run |
-| setup at aged SS, 1.0 GHz | 0 | +0.06 ps after the ECO round (-29.4 ps, 187 endpoints before it) | whole sign-off run |
-| hold, every corner and mode | 0 | +2.6 ps (FF) | whole sign-off run |
-| shift mode at 100 MHz | 0 | setup +305 ps, hold +2.6 ps | whole sign-off run |
-| slew | at most 80 ps | 309 pins over at aged SS, `scan_out` up to 308 ps (open) | whole sign-off run |
-| clock slew | at most 50 ps | 148.1 ps at one `u_cell_in` clock pin (open) | whole sign-off run |
-| clock spread over registers and SRAM clock pins | at most 80 ps | clk 81.3 ps (open), pclk 16.2 ps | `scripts/check_skew.tcl` with the final SPEF |
-| trunk on M5 to M7 | at least 95% | 93.5% of 10,340 um (open; 100% in the global-route guides) | `scripts/check_trunk.tcl` on the final database |
-| instances, fill, tap and decap aside | about 50,000 | 63,887 synthesized, 83,692 final (7,402 hold buffers) (open) | `scripts/check_final.tcl` |
-| SRAM hold buffers (design review R8) | about 5,500 planned | 96 | `scripts/check_final.tcl` |
-| SLVT share of instances | at most 25% | 9.0% | `scripts/check_final.tcl` |
+| bench, coverage, mutants | pass | pass (lines 100%, branches 465 of 466; two mutant survivors listed in the specification) | whole sign-off run; at the head's RTL, CI |
+| setup at aged SS, 1.0 GHz | 0 | -1.2 ps at one endpoint after the ECO round's 93 swaps (-33.2 ps before it) (fail) | whole sign-off run |
+| hold, every corner and mode | 0 | -7.4 ps at FF from `cell_data` into `u_cell_in.store_req_word` (40 endpoints), -3.9 ps on 3 scan-in pins in shift mode (fail) | whole sign-off run |
+| shift mode at 100 MHz, setup | 0 | +285.7 ps | whole sign-off run |
+| slew | at most 80 ps | 267 pins over at aged SS, worst 124.7 ps at a `u_cell_in` clock pin; 129 of them are APB and scan input ports and the buffers on their nets, which the limits' port model (BUFx2 into 10 fF) puts over 80 ps (open) | whole sign-off run |
+| clock slew | at most 50 ps | 122.2 ps at two `u_cell_in` clock pins (open) | whole sign-off run |
+| clock spread over registers and SRAM clock pins | at most 80 ps | clk 99.5 ps (open), pclk 12.9 ps | `scripts/check_skew.tcl` with the final SPEF |
+| trunk on M5 to M7 | at least 95% | 94.2% of 11,092 um (open) | `scripts/check_trunk.tcl` on the final database |
+| instances, fill, tap and decap aside | about 50,000 | 63,887 synthesized, 83,766 final (7,439 hold buffers) (open); 80,808 at global route with the delay cells allowed (run `leaf3`) | `scripts/check_final.tcl` |
+| SRAM hold buffers (design review R8) | about 5,500 planned | 49 | `scripts/check_final.tcl` |
+| SLVT share of instances | at most 25% | 8.6% | `scripts/check_final.tcl` |
 | utilization at floorplan, aspect ratio | 56%, at most 1.3 | 56.0%, 1.09 | `scripts/check_floorplan.tcl` |
-| detailed route | no violation | 0 after seven passes, 452,960 um | whole sign-off run |
+| detailed route | no violation | 0 after seven passes, 454,325 um | whole sign-off run |
 | DRC, LVS, antennas | clean | DRC and LVS clean (DRC on 80 of 399 windows, as the command draws them); antennas not judged, since the command finds no antenna rules in the kit | whole sign-off run |
-| IR drop, bumps on a 50 um grid, SRAMs at 2 mW | at most 3% | 2.97% (20.8 mV) at 60.5 mW | whole sign-off run |
+| IR drop, bumps on a 50 um grid, SRAMs at 2 mW | at most 3% | VSS 2.96% (20.7 mV), VDD 1.88%, at 60.6 mW | whole sign-off run |
 | scan chains | 17 by location, flush passes | 16 `clk` chains and one `pclk` chain; flush passes on the final netlist | `flow/scripts/scan_stitch.tcl`, `make scan-flush` |
 | no unknown control output after reset | pass | pass | `make four-state` |
-| final netlist against the RTL | proved or simulated | 334 of 10,764 registers differ or undecided, from memory rows that pair entries by name wrongly and undecided multiplier cones; a co-simulation over every bench case matched (open) | whole sign-off run, `runs/base3r.rst` |
+| final netlist against the RTL | proved or simulated | 334 of 10,764 registers differ or are unmatched on `head1` (open); 0 on the synthesized netlist of the head's RTL, 333 multiplier points left to the check's random runs (run `rn1`, `runs/rtl_names.rst`) | whole sign-off run; `signoff run --only rtl` |
 
 Open items stand in `signoff/pending`, each with its figure.
+The 129 input-port pins of the slew item are a limit that misstates the requirement: with the limits' driver and load the slew at those ports exceeds 80 ps before any wire or cell of the block, so that part of the item cannot close in the block.
 
-### Flow at the head, not yet run to GDS
+### At the head, not yet run to GDS
 
-After commit `7494ed6`, whose `make signoff` gave the figures above, the flow took three changes for the next full run, each judged before routing only:
+Since `c4afd3a` the head has taken these changes, which no full run has built yet:
 
-* The flow's SDC leaves `scan_mode` free, with no path from it timed, since it is static in both modes, and bounds the reset feed-throughs to `cell_ready`, `llr_valid` and `apb_pready` as the shift mode does; each `scan_out` port buffer stands at its port. At global route (run `next2`, `runs/next2.rst`) no `scan_out` or reset bypass pin was over 80 ps, against 40 such pins in `base3`, with 7,423 hold buffers against 7,402 and setup at -58.0 ps against -69.9 ps.
-* The clock-tree script moves the buffer of a leaf net whose single sink lies more than 40 um away to the midpoint between its driver and the sink. From `base3`'s placement it moved six, the slow `u_cell_in` pin's among them, which then read 24 ps instead of 70 ps with placement estimates and arrived 15 ps later (run `next4`).
+* The RTL declares the LLR unit's running minima and the tables' flipped sums and entry values as packed arrays, and ties the lane number into the lanes' labels (commits `50affb3` and `685d6ce`), because the `rtl` check paired memory rows and constant flops wrongly (run `rn1`, 334 failing registers to 0 on the synthesized netlist). Bench, coverage and mutants pass on it in CI.
+* The clock-tree script splits leaf nets whose registers span more than 40 um and moves a leaf buffer to far registers that lie together (run `leaf5`, `runs/leaf.rst`), and hold repair on the tree and at global route may use the LVT delay cells (run `hold_cause`).
 
-`make signoff` at the head therefore builds a different layout from `rebuild1`'s, and has not been run; the next full run starts from it.
+The ECO round still swaps threshold flavours only, so a hold miss after routing, as in `head1`, needs a round that inserts buffers and routes them; that round is not written yet.
 
 ## RTL freeze
 
-The RTL is frozen at commit `7e0e13f`.
+The RTL was frozen at commit `7e0e13f`.
+It has changed once since, for a report: commits `50affb3` and `685d6ce` change how three arrays and the lane labels are declared, and every bench run passes on them as before, because the sign-off command's `rtl` check failed on 334 registers of the frozen netlist (`runs/rtl_names.rst`).
 The outline that 56% starting utilization gives for it is fixed in `flow/scripts/floorplan.tcl`: die 184.626 x 200.340 um (36,988.0 um2), core 182.466 x 198.180 um (36,161.1 um2).
 A later RTL change needs a reason from a report, a review or a failing test.
 
