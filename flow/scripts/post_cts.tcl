@@ -213,15 +213,17 @@ utl::info FLW 946 [format "post_cts: %d groups, %d delay buffers, earliest regis
 # leaf slew
 # A few leaf nets, mostly behind gates whose registers are spread out, leave their sinks with 60
 # to 90 ps of slew against 50. Each leaf net whose worst sink is over 45 ps is split: a second
-# BUFx24 on the same input takes the half of the sinks farthest from the driver, placed at their
-# centre, in up to three rounds. The tree builder's dummy loads count as sinks here. A leaf net
-# with a single sink more than 40 um from its buffer, which a split can leave, has its buffer moved
-# instead, in those rounds and a fourth: one such sink of u_cell_in sat 98 um from its leaf buffer
-# and reached 148 ps after routing (run base3r), where placement estimates had it under 45 ps.
+# BUFx24 on the same input takes one half of the sinks, placed at their centre, in up to three
+# rounds. The tree builder's dummy loads count as sinks here. A leaf net
+# whose nearest sink is more than 40 um from its buffer, which a split can leave, has its buffer
+# moved instead, in those rounds and a fourth: one such sink of u_cell_in sat 98 um from its leaf
+# buffer and reached 148 ps after routing (run base3r), and two sinks of another u_cell_in leaf
+# net, 60 to 90 um away, read 162 ps at global route (run head1), where placement estimates had
+# them under 45 ps.
 set split_master [[ord::get_db] findMaster BUFx24_ASAP7_75t_L]
 set splits 0
 set moved_leaves {}
-# A fourth round only moves single-sink buffers, since the third round's splits can leave such nets.
+# A fourth round only moves buffers, since the third round's splits can leave far sinks.
 for {set round 0} {$round < 4} {incr round} {
 dict for {name entry} [clock_tree_nets $block clk 1] {
   lassign $entry net buffers gates sinks
@@ -238,26 +240,69 @@ dict for {name entry} [clock_tree_nets $block clk 1] {
     lassign [lrange [$iterm getAvgXY] 1 2] x y
     lappend loads [list $iterm [expr {abs($x - $driver_x) + abs($y - $driver_y)}] $x $y]
   }
-  if {[llength $loads] < 2} {
-    # A single sink far from its leaf buffer: the buffer moves to the midpoint between its own
-    # driver and the sink, so that both wires are half as long and no stage is added. Placement
-    # estimates put such a sink under 45 ps, so the distance decides.
-    if {[llength $loads] == 0 || [lindex $loads 0 1] <= 40 * [$block getDbUnitsPerMicron]} continue
+  # Sinks that all lie far from their leaf buffer: the buffer moves towards their centre, at most
+  # 20 um short of it on the way from its own driver, so that the distance is covered by the trunk
+  # net on M5 to M7 and not by the leaf net on M2 to M4. Placement estimates put such sinks under
+  # 45 ps, so the distance decides. The tree builder's dummy loads sit at the buffer, so they are
+  # left out of the distance and move with it.
+  set registers {}
+  set dummies {}
+  foreach load $loads {
+    set load_inst [[lindex $load 0] getInst]
+    if {[string match clkload* [$load_inst getName]]} {
+      lappend dummies $load_inst
+    } else {
+      lappend registers $load
+    }
+  }
+  if {![llength $registers]} continue
+  set nearest [lindex [lsort -real -index 1 $registers] 0 1]
+  if {$nearest > 40 * [$block getDbUnitsPerMicron]} {
     set input [[[$net_driver getInst] findITerm A] getNet]
     set feed [driver $input]
     if {$feed eq "NULL"} continue
     lassign [lrange [$feed getAvgXY] 1 2] feed_x feed_y
-    lassign [lindex $loads 0] iterm distance load_x load_y
+    set centre_x [expr {[tcl::mathop::+ {*}[lmap load $registers {lindex $load 2}]] / double([llength $registers])}]
+    set centre_y [expr {[tcl::mathop::+ {*}[lmap load $registers {lindex $load 3}]] / double([llength $registers])}]
+    set span [expr {abs($feed_x - $centre_x) + abs($feed_y - $centre_y)}]
+    set share [expr {$span > 0 ? min(0.5, 20.0 * [$block getDbUnitsPerMicron] / $span) : 0.0}]
     set leaf [$net_driver getInst]
-    $leaf setLocation [expr {int(($feed_x + $load_x) / 2)}] [expr {int(($feed_y + $load_y) / 2)}]
+    lassign [$leaf getLocation] old_x old_y
+    set new_x [expr {int($centre_x + $share * ($feed_x - $centre_x))}]
+    set new_y [expr {int($centre_y + $share * ($feed_y - $centre_y))}]
+    $leaf setLocation $new_x $new_y
     $leaf setPlacementStatus PLACED
+    foreach dummy $dummies {
+      lassign [$dummy getLocation] dummy_x dummy_y
+      $dummy setLocation [expr {$dummy_x + $new_x - $old_x}] [expr {$dummy_y + $new_y - $old_y}]
+      $dummy setPlacementStatus PLACED
+    }
     dict set moved_leaves [$leaf getName] 1
     continue
   }
+  if {[llength $loads] < 2} continue
   if {$worst <= 45.0 || $round == 3} continue
-  set far [lrange [lsort -real -index 1 $loads] [expr {[llength $loads] / 2}] end]
-  set centre_x [expr {[tcl::mathop::+ {*}[lmap load $far {lindex $load 2}]] / [llength $far]}]
-  set centre_y [expr {[tcl::mathop::+ {*}[lmap load $far {lindex $load 3}]] / [llength $far]}]
+  # The sinks are halved along their longer extent, and the half whose centre lies farther from
+  # the driver moves, so that sinks on opposite sides of the buffer never share the new one.
+  set xs [lmap load $loads {lindex $load 2}]
+  set ys [lmap load $loads {lindex $load 3}]
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= \
+                  [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 2 : 3}]
+  set sorted [lsort -real -index $axis $loads]
+  set half [expr {[llength $loads] / 2}]
+  set far {}
+  set far_distance -1
+  foreach part [list [lrange $sorted 0 [expr {$half - 1}]] [lrange $sorted $half end]] {
+    set part_x [expr {[tcl::mathop::+ {*}[lmap load $part {lindex $load 2}]] / [llength $part]}]
+    set part_y [expr {[tcl::mathop::+ {*}[lmap load $part {lindex $load 3}]] / [llength $part]}]
+    set distance [expr {abs($part_x - $driver_x) + abs($part_y - $driver_y)}]
+    if {$distance > $far_distance} {
+      set far $part
+      set far_distance $distance
+      set centre_x $part_x
+      set centre_y $part_y
+    }
+  }
   set input [[[$net_driver getInst] findITerm A] getNet]
   set buffer [odb::dbInst_create $block $split_master clock_split_$splits]
   set split_net [odb::dbNet_create $block clock_split_net_$splits]
@@ -275,7 +320,7 @@ dict for {name entry} [clock_tree_nets $block clk 1] {
 }
 estimate_parasitics -placement
 }
-utl::info FLW 948 "post_cts: $splits leaf nets split for slew, [dict size $moved_leaves] single-sink leaf buffers moved"
+utl::info FLW 948 "post_cts: $splits leaf nets split for slew, [dict size $moved_leaves] leaf buffers moved to far sinks"
 
 # SRAM clock pins onto the register tree
 # The SRAMs sit at the west edge, up to 150 um from the nearest ungated register. Clocked level with
@@ -542,9 +587,14 @@ orfs_write_db $::env(RESULTS_DIR)/4_1_tree.odb
 # worst path alone. Hold is repaired in full after it.
 # The flow's hold margin of 20 ps, meant for the ideal clocks of the floorplan, doubled the hold
 # buffers on a built tree, so the tree and route stages repair hold to 10 ps.
+# Hold repair may also take the kit's LVT delay cells (HB1xp67 to HB4xp67), which the platform's
+# don't-use list bars along with every other xp cell. On base3r's tree they cut the hold buffers
+# from 5,640 to 3,604 (run hold_cause).
 set ::env(HOLD_SLACK_MARGIN) 10
 repair_timing_helper -setup -repair_tns 0
+unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_L]
 repair_timing_helper -hold
+set_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_L]
 set result [catch { detailed_placement } message]
 if {$result != 0} {
   save_progress 4_1_error

@@ -4,7 +4,7 @@
 # The leaf nets are routed with the signals.
 set_routing_layers -signal M2-M7 -clock M5-M7
 
-# Hold is repaired to 10 ps here as on the tree (post_cts.tcl).
+# Hold is repaired to 10 ps here as on the tree (post_cts.tcl), with the LVT delay cells allowed.
 set ::env(HOLD_SLACK_MARGIN) 10
 
 # No setup repair here. With every failing endpoint in scope it swung between -31 and -43 ps for
@@ -16,6 +16,8 @@ if {[info commands ::orfs_repair_timing_helper] eq ""} {
     if {[lsearch -exact $args -setup] >= 0} {
       return
     }
+    unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_L]
     ::orfs_repair_timing_helper -hold {*}[lsearch -all -inline -not -exact $args -hold]
+    set_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_L]
   }
 }
