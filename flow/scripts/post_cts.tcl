@@ -281,7 +281,11 @@ dict for {name entry} [clock_tree_nets $block clk 1] {
     continue
   }
   if {[llength $loads] < 2} continue
-  if {$worst <= 45.0 || $round == 3} continue
+  # A net whose registers spread over more than 60 um is split whatever its estimated slew, since
+  # the estimate misses the long leaf wires that such nets get after routing.
+  set farthest [lindex [lsort -real -index 1 $registers] end 1]
+  set spread [expr {$farthest > 60 * [$block getDbUnitsPerMicron]}]
+  if {($worst <= 45.0 && !$spread) || $round == 3} continue
   # The sinks are halved along their longer extent, and the half whose centre lies farther from
   # the driver moves, so that sinks on opposite sides of the buffer never share the new one.
   set xs [lmap load $loads {lindex $load 2}]
