@@ -211,15 +211,14 @@ utl::info FLW 946 [format "post_cts: %d groups, %d delay buffers, earliest regis
   [llength $groups] $added $floor $target [llength $fixed_sinks]]
 
 # leaf slew
-# A few leaf nets, mostly behind gates whose registers are spread out, leave their sinks with 60
-# to 90 ps of slew against 50. Each leaf net whose worst sink is over 45 ps is split: a second
-# BUFx24 on the same input takes one half of the sinks, placed at their centre, in up to three
-# rounds. The tree builder's dummy loads count as sinks here. A leaf net
-# whose nearest sink is more than 40 um from its buffer, which a split can leave, has its buffer
-# moved instead, in those rounds and a fourth: one such sink of u_cell_in sat 98 um from its leaf
-# buffer and reached 148 ps after routing (run base3r), and two sinks of another u_cell_in leaf
-# net, 60 to 90 um away, read 162 ps at global route (run head1), where placement estimates had
-# them under 45 ps.
+# Behind gates whose registers are spread out, the tree builder leaves leaf nets whose registers lie
+# far from their buffer or in two distant clusters. Placement estimates put them under 45 ps, but
+# after routing one such register of u_cell_in, 98 um from its buffer, read 148 ps (run base3r),
+# and at global route registers of u_cell_in in two clusters 90 um apart read up to 214 ps (runs
+# head1 and leaf4). So, in up to three rounds, a leaf net whose registers span more than 40 um, or
+# whose worst estimated slew is over 45 ps, is split in two with a second BUFx24 on the same input,
+# and a leaf buffer whose registers lie together but more than 40 um away moves towards them, in
+# those rounds and a fourth.
 set split_master [[ord::get_db] findMaster BUFx24_ASAP7_75t_L]
 set splits 0
 set moved_leaves {}
@@ -256,14 +255,20 @@ dict for {name entry} [clock_tree_nets $block clk 1] {
     }
   }
   if {![llength $registers]} continue
+  set xs [lmap load $registers {lindex $load 2}]
+  set ys [lmap load $registers {lindex $load 3}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set extent [expr {max($width, $height)}]
   set nearest [lindex [lsort -real -index 1 $registers] 0 1]
-  if {$nearest > 40 * [$block getDbUnitsPerMicron]} {
+  set limit [expr {40 * [$block getDbUnitsPerMicron]}]
+  if {$nearest > $limit && $extent <= $limit} {
     set input [[[$net_driver getInst] findITerm A] getNet]
     set feed [driver $input]
     if {$feed eq "NULL"} continue
     lassign [lrange [$feed getAvgXY] 1 2] feed_x feed_y
-    set centre_x [expr {[tcl::mathop::+ {*}[lmap load $registers {lindex $load 2}]] / double([llength $registers])}]
-    set centre_y [expr {[tcl::mathop::+ {*}[lmap load $registers {lindex $load 3}]] / double([llength $registers])}]
+    set centre_x [expr {[tcl::mathop::+ {*}$xs] / double([llength $registers])}]
+    set centre_y [expr {[tcl::mathop::+ {*}$ys] / double([llength $registers])}]
     set span [expr {abs($feed_x - $centre_x) + abs($feed_y - $centre_y)}]
     set share [expr {$span > 0 ? min(0.5, 20.0 * [$block getDbUnitsPerMicron] / $span) : 0.0}]
     set leaf [$net_driver getInst]
@@ -280,23 +285,26 @@ dict for {name entry} [clock_tree_nets $block clk 1] {
     dict set moved_leaves [$leaf getName] 1
     continue
   }
-  if {[llength $loads] < 2} continue
-  # A net whose registers spread over more than 60 um is split whatever its estimated slew, since
-  # the estimate misses the long leaf wires that such nets get after routing.
-  set farthest [lindex [lsort -real -index 1 $registers] end 1]
-  set spread [expr {$farthest > 60 * [$block getDbUnitsPerMicron]}]
-  if {($worst <= 45.0 && !$spread) || $round == 3} continue
-  # The sinks are halved along their longer extent, and the half whose centre lies farther from
-  # the driver moves, so that sinks on opposite sides of the buffer never share the new one.
-  set xs [lmap load $loads {lindex $load 2}]
-  set ys [lmap load $loads {lindex $load 3}]
-  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= \
-                  [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 2 : 3}]
-  set sorted [lsort -real -index $axis $loads]
-  set half [expr {[llength $loads] / 2}]
+  if {[llength $registers] < 2} continue
+  # Registers spread over more than 40 um are split whatever their estimated slew, since the
+  # estimate misses the long leaf wires that such nets get after routing.
+  if {($worst <= 45.0 && $extent <= $limit) || $round == 3} continue
+  # The registers are cut at the widest gap along their longer extent, and the part whose centre
+  # lies farther from the driver moves to the new buffer. The dummy loads stay.
+  set axis [expr {$width >= $height ? 2 : 3}]
+  set sorted [lsort -real -index $axis $registers]
+  set cut 1
+  set widest -1
+  for {set index 1} {$index < [llength $sorted]} {incr index} {
+    set gap [expr {[lindex $sorted $index $axis] - [lindex $sorted [expr {$index - 1}] $axis]}]
+    if {$gap > $widest} {
+      set widest $gap
+      set cut $index
+    }
+  }
   set far {}
   set far_distance -1
-  foreach part [list [lrange $sorted 0 [expr {$half - 1}]] [lrange $sorted $half end]] {
+  foreach part [list [lrange $sorted 0 [expr {$cut - 1}]] [lrange $sorted $cut end]] {
     set part_x [expr {[tcl::mathop::+ {*}[lmap load $part {lindex $load 2}]] / [llength $part]}]
     set part_y [expr {[tcl::mathop::+ {*}[lmap load $part {lindex $load 3}]] / [llength $part]}]
     set distance [expr {abs($part_x - $driver_x) + abs($part_y - $driver_y)}]
