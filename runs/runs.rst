@@ -299,3 +299,24 @@ The record of each run that decided something is beside this file.
      - not run
      - 63,255 synthesized, 75,785 placed (``head1``: 73,313)
      - :doc:`gk1`
+   * - head1
+     - 7e0e13f, flow of c4afd3a (``scan_mode`` free, chain ends at their ports, single-sink leaf moves)
+     - sign-off, after the ECO round
+     - -59.8 at global route, -33.2 routed, -1.2 after the ECO round
+     - -12.54 at global route
+     - -7.4 at FF after routing (40 endpoints)
+     - 0 at global route
+     - 0 after seven passes; DRC clean on 80 of 399 windows
+     - 63,887 synthesized, 83,766 final (7,439 hold buffers)
+     - :doc:`head1`
+   * - leaf2 to leaf5
+     - 7e0e13f; ``head1``'s placement, clock-tree script variants, delay cells for hold
+     - global route
+     - -61.2, -59.6, -55.5, -60.0
+     - -12.75, -12.36, -10.98, -12.07
+     - repaired to 10 ps (4,484 to 4,567 hold buffers)
+     - 0
+     - not run
+     - 80,776 to 80,885 at global route
+     - :doc:`leaf`
+
