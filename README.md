@@ -20,8 +20,8 @@ Figures are from run `head1` unless a row names another run, and the tool's line
 
 | target | specification | measured | source |
 |---|---|---|---|
-| sustained 16-QAM throughput, four lanes | at most 64 cycles a pair | 64.00 | bench `+case=workload`, RTL `7e0e13f` |
-| latency, every pair incl. tail pairs | at most 136 + S (200 at 16-QAM) | 196 | bench, all runs, RTL `7e0e13f` |
+| sustained 16-QAM throughput, four lanes | at most 64 cycles a pair | 64.00 | bench `+case=workload`, RTL `7e0e13f` and the head's |
+| latency, every pair incl. tail pairs | at most 136 + S (200 at 16-QAM) | 196 | bench, all runs, RTL `7e0e13f` and the head's |
 | longest `cell_ready` low at one cell per 100 cycles, D = 1024 | reported | 127 cycles | bench `+case=slow_input` |
 | bench, coverage, mutants | pass | pass (lines 100%, branches 465 of 466; two mutant survivors listed in the specification) | whole sign-off run; at the head's RTL, CI |
 | setup at aged SS, 1.0 GHz | 0 | -1.2 ps at one endpoint after the ECO round's 93 swaps (-33.2 ps before it) (fail) | whole sign-off run |
@@ -100,4 +100,4 @@ Our own scripts check what the command does not measure: `scripts/check_floorpla
 
 `FLOW_VARIANT` names the build (`base` by default) and `NUM_CORES` its threads; results repeat at a fixed thread count, and the clock tree and detailed routing run at their own pinned counts (`CTS_CORES` 6, `ROUTE_CORES` 12). `make image IMAGE_ODB=... IMAGE_PNG=... IMAGE_MODE=routing` draws a routed database's signal layers.
 `build/` may be a link to a folder outside the checkout; a clean checkout builds everything from committed files.
-`make ci` took about 30 minutes on 15 cores in a fresh clone, more than the 20 that CI aims at, mostly in the floorplan's timing repair and global placement.
+`make ci` took about 35 minutes on 15 cores in a fresh clone beside other runs, more than the 20 that CI aims at, mostly in the floorplan's timing repair and global placement.
