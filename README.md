@@ -43,13 +43,13 @@ Figures are from run `head1` unless a row names another run, and the tool's line
 | final netlist against the RTL | proved or simulated | 334 of 10,764 registers differ or are unmatched on `head1` (open); 0 on the synthesized netlist of the head's RTL, 333 multiplier points left to the check's random runs (run `rn1`, `runs/rtl_names.rst`) | whole sign-off run; `signoff run --only rtl` |
 
 Open items stand in `signoff/pending`, each with its figure.
-The 129 input-port pins of the slew item are a limit that misstates the requirement: with the limits' driver and load the slew at those ports exceeds 80 ps before any wire or cell of the block, so that part of the item cannot close in the block.
+The 129 input-port pins of the slew item come from a limit that misstates the requirement: with the limits' driver and load the slew at those ports exceeds 80 ps before any wire or cell of the block, so that part of the item cannot close in the block.
 
 ### At the head, not yet run to GDS
 
 Since `c4afd3a` the head has taken these changes, which no full run has built yet:
 
-* The RTL declares the LLR unit's running minima and the tables' flipped sums and entry values as packed arrays, and ties the lane number into the lanes' labels (commits `50affb3` and `685d6ce`), because the `rtl` check paired memory rows and constant flops wrongly (run `rn1`, 334 failing registers to 0 on the synthesized netlist). Bench, coverage and mutants pass on it in CI.
+* The RTL declares the LLR unit's running minima and the tables' flipped sums and entry values as packed arrays, and ties the lane number into the lanes' labels (commits `50affb3` and `685d6ce`), because the `rtl` check paired memory rows and constant flops wrongly (run `rn1`, 334 failing registers to 0 on the synthesized netlist). Bench, coverage and mutants pass on it (`.ci/run` in a fresh clone at `08a7ecd`).
 * The clock-tree script splits leaf nets whose registers span more than 40 um and moves a leaf buffer to far registers that lie together (run `leaf5`, `runs/leaf.rst`), and hold repair on the tree and at global route may use the LVT delay cells (run `hold_cause`).
 
 The ECO round still swaps threshold flavours only, so a hold miss after routing, as in `head1`, needs a round that inserts buffers and routes them; that round is not written yet.
