@@ -19,7 +19,8 @@ help:
 	@echo "make flow-checks      placed database against both SDCs, macro rules and supplies, then signoff --early"
 	@echo "make ci-flow          the same with CI_CORES threads"
 	@echo "make cts grt route final  clock tree (with scan stitching), global route, detailed route, GDS"
-	@echo "make eco              threshold-voltage ECO on the final database, in FLOW_VARIANT_eco"
+	@echo "make eco              ECO on the final database, in FLOW_VARIANT_eco: threshold swaps, then"
+	@echo "                      upsizing and hold buffers, routed again (ECO_HOLD_MARGIN, ps, default 8)"
 	@echo "make signoff          everything to GDS and the ECO, the own checks and the sign-off command"
 	@echo "Databases: build/flow/results/asap7/icicle_dmap/FLOW_VARIANT (base by default)"
 
@@ -221,7 +222,7 @@ FINAL_HASH := $(call stage_hash,final,$(config_hash) $(FLOW_SETTINGS) --text $(R
 FINAL_STAMP := $(STAMPS)/final.$(FINAL_HASH)
 
 ECO_HASH := $(call stage_hash,eco,$(config_hash) $(FLOW_SETTINGS) --text $(FINAL_HASH) \
-  --text "$(ECO_CORES)" flow/scripts/eco.tcl flow/scripts/eco_apply.tcl)
+  --text "$(ECO_CORES)" flow/scripts/eco.tcl flow/scripts/eco_apply.tcl flow/scripts/eco_route.tcl)
 ECO_STAMP := $(STAMPS)/eco.$(ECO_HASH)
 
 stage-cts: $(CTS_STAMP)
@@ -259,7 +260,9 @@ $(FINAL_STAMP): $(call missing,$(RESULTS)/6_final.odb $(RESULTS)/6_final.gds) | 
 	touch $@
 
 # The ECO round works in a variant of its own, from copies of the final database, SDC and SPEF,
-# and ends with that variant's final report and GDS.
+# and ends with that variant's final report and GDS. Threshold swaps first (eco.tcl, made by
+# eco_apply.tcl without routing), then upsizing and hold buffers on what still fails, whose nets
+# are routed again (eco_route.tcl).
 $(ECO_STAMP): $(call missing,$(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/6_final.gds) | $(FINAL_STAMP)
 	@test "$(ECO_HASH)" != failed || { echo "eco: an input is missing"; exit 1; }
 	rm -rf $(ECO_RESULTS) $(ECO_LOGS)
@@ -272,6 +275,9 @@ $(ECO_STAMP): $(call missing,$(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/6_final.g
 	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) NUM_CORES=$(ECO_CORES) run \
 	  RUN_SCRIPT=$(ROOT)/flow/scripts/eco_apply.tcl RUN_LOG_NAME_STEM=6_0_eco_apply
 	test -s $(ECO_RESULTS)/6_1_fill.odb
+	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) NUM_CORES=$(ECO_CORES) run \
+	  RUN_SCRIPT=$(ROOT)/flow/scripts/eco_route.tcl RUN_LOG_NAME_STEM=6_0_eco_route
+	test -f $(ECO_RESULTS)/6_0_eco_route.changes
 	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) NUM_CORES=$(ECO_CORES) do-6_final.sdc do-6_report do-gds
 	mkdir -p $(STAMPS)
 	rm -f $(STAMPS)/eco.*

@@ -7,8 +7,8 @@
 # extraction rules.
 #
 # An LVT cell and its SLVT twin share one layout, so a swap leaves every placement and wire as it
-# was and the routed database needs no new routing. A round that also inserted and resized cells
-# needed a new detailed route over the whole die (run base3r's record), and is not used.
+# was and the routed database needs no new routing. What the swaps leave failing goes to
+# flow/scripts/eco_route.tcl, which resizes and inserts cells and routes their nets again.
 # The swaps are made in a session of their own because the global router's incremental state,
 # which the resizer needs here, drops the wires of every net on a swapped cell (861 nets open in
 # run base3r_vt's first attempt).

@@ -52,7 +52,7 @@ Since `c4afd3a` the head has taken these changes, which no full run has built ye
 * The RTL declares the LLR unit's running minima and the tables' flipped sums and entry values as packed arrays, and ties the lane number into the lanes' labels (commits `50affb3` and `685d6ce`), because the `rtl` check paired memory rows and constant flops wrongly (run `rn1`, 334 failing registers to 0 on the synthesized netlist). Bench, coverage and mutants pass on it (`.ci/run` in a fresh clone at `08a7ecd`).
 * The clock-tree script splits leaf nets whose registers span more than 40 um and moves a leaf buffer to far registers that lie together (run `leaf5`, `runs/leaf.rst`), and hold repair on the tree and at global route may use the LVT delay cells (run `hold_cause`).
 
-The ECO round still swaps threshold flavours only, so a hold miss after routing, as in `head1`, needs a round that inserts buffers and routes them; that round is not written yet.
+The ECO round now ends with a step that upsizes for setup and inserts hold buffers to an 8 ps margin, legalizes only the new and resized cells and routes their nets again (`flow/scripts/eco_route.tcl`). It was tried on a small routed test block of the flow's own examples (40 ps margin forced 19 hold buffers; extracted hold afterwards +41.1 ps, detailed route clean); it has not run on this design yet.
 
 ## RTL freeze
 
@@ -90,7 +90,7 @@ Our own scripts check what the command does not measure: `scripts/check_floorpla
 | `make libs` | derives the aged SS Liberty set into `build/lib/aged` |
 | `make synth`, `make floorplan`, `make place` | ORFS stages, each redone only when the content of its inputs changes |
 | `make cts`, `make grt`, `make route`, `make final` | clock tree with scan stitching, global route, detailed route, final report and GDS |
-| `make eco` | threshold-voltage ECO on the final database in the variant `FLOW_VARIANT_eco` (no routing), then its final report and GDS |
+| `make eco` | ECO on the final database in the variant `FLOW_VARIANT_eco`: threshold swaps without routing, then upsizing and hold buffers (LVT delay cells allowed) on what still fails, with their nets routed again, then its final report and GDS |
 | `make signoff` | everything to GDS and the ECO round, then the own checks and the whole sign-off run on the ECO round's database (`SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`) |
 | `make views` | hand-off views: GDS, LEF, slow and fast Liberty, netlist, SPEF and both SDCs |
 | `make check-floorplan`, `make flow-checks` | floorplan targets and flow checks on the placed database |
