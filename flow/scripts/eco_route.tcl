@@ -1,10 +1,11 @@
-# Timing ECO on the routed database, third step: hold buffers and upsizing, routed again
+# Timing ECO on the routed database, third step: slew, setup and hold repair, routed again
 #
 # Runs in ORFS's environment in the ECO variant's results after eco_apply.tcl. Reads
 # 6_1_fill.odb (the database with the threshold swaps) with the extracted parasitics of
-# 6_final.spef for both corners, and repairs what the swaps left: setup by upsizing and
-# threshold swaps, then hold by delay cells and buffers (the LVT delay cells allowed, as in the
-# hold repairs of the tree and global-route stages), each repair keeping the other's slack.
+# 6_final.spef for both corners, and repairs what the swaps left: slew by buffering and sizing,
+# setup by upsizing and threshold swaps, then hold by delay cells and buffers (the LVT delay
+# cells allowed, as in the hold repairs of the tree and global-route stages) without a loss of
+# setup slack.
 # Every instance that was there before stays where it is, unless it was resized: only new and
 # resized cells are legalized. The wires of each net on a new, resized or moved cell are
 # destroyed and routed again by the incremental global router and the detailed router; fill
@@ -25,7 +26,21 @@ if {![file isfile $spef]} {
 }
 # Fill cells out, so that new and larger cells find room. They go before the parasitics are
 # read, since removing them afterwards leaves the estimator's state inconsistent (EST-0104).
-remove_fillers
+# The kit's fill list holds decap cells, which remove_fillers keeps, so every instance of a
+# master in FILL_CELLS goes; filler_placement puts them back after routing.
+set fill_patterns $::env(FILL_CELLS)
+set fill_removed 0
+foreach inst [[ord::get_db_block] getInsts] {
+  set master_name [[$inst getMaster] getName]
+  foreach pattern $fill_patterns {
+    if {[string match $pattern $master_name]} {
+      odb::dbInst_destroy $inst
+      incr fill_removed
+      break
+    }
+  }
+}
+utl::info FLW 987 "eco_route: $fill_removed fill and decap cells taken out"
 estimate_parasitics -placement
 if {[env_var_exists_and_non_empty CORNERS]} {
   foreach corner $::env(CORNERS) {
@@ -40,7 +55,7 @@ if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
 }
 unset_dont_use [get_lib_cells {*/SDFH*_ASAP7_75t_SL}]
 
-# Hold is repaired to this margin (ps) at the fast corner: the sign-off extraction read up to
+# Hold is repaired to this margin (ps): the sign-off extraction read up to
 # 7 ps worse hold than the flow's at FF in run head1.
 set hold_margin [expr {[env_var_exists_and_non_empty ECO_HOLD_MARGIN] ? $::env(ECO_HOLD_MARGIN) : 8}]
 set setup_margin [expr {[env_var_exists_and_non_empty ECO_SETUP_MARGIN] ? $::env(ECO_SETUP_MARGIN) : 2}]
@@ -50,6 +65,7 @@ proc eco_route_report {label} {
   report_worst_slack -max -digits 1
   report_worst_slack -min -digits 1
   report_tns -digits 1
+  puts "max slew violation count [sta::max_slew_violation_count]"
 }
 eco_route_report before
 
@@ -58,9 +74,10 @@ set changes_file $results/6_0_eco_route.changes
 # worst_slack answers in the liberty's unit, ps, as the margins are.
 set setup_ps [worst_slack -max]
 set hold_ps [worst_slack -min]
-utl::info FLW 981 [format "eco_route: worst setup %.1f ps, worst hold %.1f ps before" $setup_ps $hold_ps]
-if {$setup_ps >= $setup_margin && $hold_ps >= $hold_margin} {
-  utl::info FLW 982 "eco_route: setup and hold meet their margins; database left as it is"
+set slews [sta::max_slew_violation_count]
+utl::info FLW 981 [format "eco_route: worst setup %.1f ps, worst hold %.1f ps, %d slew violations before" $setup_ps $hold_ps $slews]
+if {$setup_ps >= $setup_margin && $hold_ps >= $hold_margin && $slews == 0} {
+  utl::info FLW 982 "eco_route: setup, hold and slew meet their limits; database left as it is"
   set f [open $changes_file w]
   close $f
   exit
@@ -73,11 +90,19 @@ foreach inst [$block getInsts] {
     {*}[$inst getLocation] [$inst getOrient] [$inst getPlacementStatus]]
 }
 
+# Slew first: after routing, data nets reach up to 94 ps where placement estimates held them
+# under 80 (run head1). Ports whose slew the port model alone sets stay as they are. It runs
+# before the global router's incremental state is opened, in which it stopped with a
+# segmentation fault.
+if {$slews != 0} {
+  repair_design -verbose
+  eco_route_report "after slew repair"
+}
+
 source $::env(FASTROUTE_TCL)
 set_routing_layers -signal M2-M7 -clock M5-M7
 global_route -start_incremental
-
-if {$setup_ps < $setup_margin} {
+if {[worst_slack -max] < $setup_margin} {
   repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_pin_swap \
     -skip_gate_cloning -skip_buffering -skip_buffer_removal -skip_last_gasp -verbose
   eco_route_report "after setup repair"
@@ -101,6 +126,17 @@ foreach inst [$block getInsts] {
   }
   if {[$inst isPlaced]} {
     $inst setPlacementStatus LOCKED
+  }
+}
+# The resizer may put a buffer on a port's wire outside the rows; bring it inside the core first.
+set core [$block getCoreArea]
+foreach inst $changed {
+  set master [$inst getMaster]
+  lassign [$inst getLocation] x y
+  set nx [expr {min(max($x, [$core xMin]), [$core xMax] - [$master getWidth])}]
+  set ny [expr {min(max($y, [$core yMin]), [$core yMax] - [$master getHeight])}]
+  if {$nx != $x || $ny != $y} {
+    $inst setLocation $nx $ny
   }
 }
 detailed_placement

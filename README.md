@@ -52,7 +52,7 @@ Since `c4afd3a` the head has taken these changes, which no full run has built ye
 * The RTL declares the LLR unit's running minima and the tables' flipped sums and entry values as packed arrays, and ties the lane number into the lanes' labels (commits `50affb3` and `685d6ce`), because the `rtl` check paired memory rows and constant flops wrongly (run `rn1`, 334 failing registers to 0 on the synthesized netlist). Bench, coverage and mutants pass on it (`.ci/run` in a fresh clone at `08a7ecd`).
 * The clock-tree script splits leaf nets whose registers span more than 40 um and moves a leaf buffer to far registers that lie together (run `leaf5`, `runs/leaf.rst`), and hold repair on the tree and at global route may use the LVT delay cells (run `hold_cause`).
 
-The ECO round now ends with a step that upsizes for setup and inserts hold buffers to an 8 ps margin, legalizes only the new and resized cells and routes their nets again (`flow/scripts/eco_route.tcl`). It was tried on a small routed test block of the flow's own examples (40 ps margin forced 19 hold buffers; extracted hold afterwards +41.1 ps, detailed route clean); it has not run on this design yet.
+The ECO round now ends with a step that repairs slew, upsizes for setup and inserts hold buffers to an 8 ps margin, legalizes only the new and resized cells and routes their nets again (`flow/scripts/eco_route.tcl`). It was tried on a small routed example block of the flow: a 40 ps hold margin gave 19 hold buffers and +41.1 ps of extracted hold, a 45 ps slew limit gave 5 buffers and 1 resize, both with a clean detailed route; at a 12 ps slew limit the slew repair stopped with a segmentation fault. It has not run on this design yet.
 
 ## RTL freeze
 
