@@ -163,6 +163,7 @@ if {$removed != 0} {
 }
 set touched [dict create]
 set change_lines {}
+set changed_boxes {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   set master [[$inst getMaster] getName]
@@ -180,10 +181,40 @@ foreach inst [$block getInsts] {
   } else {
     lappend change_lines "$name - $master"
   }
+  lappend changed_boxes [$inst getBBox]
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net ne "NULL" && ![$net isSpecial]} {
       dict set touched [$net getName] $net
+    }
+  }
+}
+# A cell placed against an unchanged one can leave that one's pins with no access point for
+# their old wires, and the detailed router then stops (DRT-1231, seen on other routed blocks).
+# The signal nets of each cell that abuts a changed one in its row are therefore routed again
+# too; clock nets keep their wires.
+set row_cells [dict create]
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  dict lappend row_cells [$box yMin] [list [$box xMin] [$box xMax] $inst]
+}
+set reach [expr {[$block micronsToDbu 0.2]}]
+set neighbours 0
+foreach box $changed_boxes {
+  if {![dict exists $row_cells [$box yMin]]} {
+    continue
+  }
+  foreach cell [dict get $row_cells [$box yMin]] {
+    lassign $cell x0 x1 inst
+    if {$x1 < [$box xMin] - $reach || $x0 > [$box xMax] + $reach} {
+      continue
+    }
+    incr neighbours
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ne "CLOCK"} {
+        dict set touched [$net getName] $net
+      }
     }
   }
 }
@@ -192,7 +223,7 @@ foreach net [dict values $touched] {
     odb::dbWire_destroy [$net getWire]
   }
 }
-utl::info FLW 984 "eco_route: [llength $change_lines] cells new, resized or moved; [dict size $touched] nets to route again"
+utl::info FLW 984 "eco_route: [llength $change_lines] cells new, resized or moved, $neighbours cells beside them; [dict size $touched] nets to route again"
 set f [open $changes_file w]
 foreach line $change_lines {
   puts $f $line
