@@ -48,6 +48,15 @@ foreach inst [$block getInsts] {
 }
 set masters $before
 
+# The threshold move also offers other masters of the same footprint: a delay cell
+# (HB4xp67_ASAP7_75t_L) was offered BUFx4_ASAP7_75t_SL in run head2, which would undo its hold
+# delay and is refused below. The delay cells are therefore kept out of the repair.
+set delay_cells [get_cells -quiet -filter "ref_name =~ HB*"]
+if {[llength $delay_cells] > 0} {
+  set_dont_touch $delay_cells
+}
+utl::info FLW 965 "eco: [llength $delay_cells] delay cells kept as they are"
+
 # A cell swap calls the global router back, which stopped with a segmentation fault until its
 # incremental state was opened. The state is never closed, since no net is routed again.
 global_route -start_incremental
