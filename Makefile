@@ -20,7 +20,7 @@ help:
 	@echo "make ci-flow          the same with CI_CORES threads"
 	@echo "make cts grt route final  clock tree (with scan stitching), global route, detailed route, GDS"
 	@echo "make eco              ECO on the final database, in FLOW_VARIANT_eco: threshold swaps, then"
-	@echo "                      upsizing and hold buffers, routed again (ECO_HOLD_MARGIN, ps, default 8)"
+	@echo "                      with ECO_ROUTE=1 slew, setup and hold repair routed again (ECO_HOLD_MARGIN, ps)"
 	@echo "make signoff          everything to GDS and the ECO, the own checks and the sign-off command"
 	@echo "Databases: build/flow/results/asap7/icicle_dmap/FLOW_VARIANT (base by default)"
 
@@ -195,6 +195,9 @@ CLOCK_TREE_SDC := $(ROOT)/constraints/icicle_dmap_flow.sdc
 CTS_CORES ?= 6
 ROUTE_CORES ?= 12
 ECO_CORES ?= 8
+# 1 adds the routed ECO step (eco_route.tcl). Off by default: on the full design its detailed
+# route went over the whole die again, at the pace of a first detailed route (run head2's record).
+ECO_ROUTE ?= 0
 ECO_VARIANT := $(FLOW_VARIANT)_eco
 ECO_RESULTS := $(WORK_HOME)/results/asap7/icicle_dmap/$(ECO_VARIANT)
 ECO_LOGS := $(WORK_HOME)/logs/asap7/icicle_dmap/$(ECO_VARIANT)
@@ -222,7 +225,8 @@ FINAL_HASH := $(call stage_hash,final,$(config_hash) $(FLOW_SETTINGS) --text $(R
 FINAL_STAMP := $(STAMPS)/final.$(FINAL_HASH)
 
 ECO_HASH := $(call stage_hash,eco,$(config_hash) $(FLOW_SETTINGS) --text $(FINAL_HASH) \
-  --text "$(ECO_CORES)" flow/scripts/eco.tcl flow/scripts/eco_apply.tcl flow/scripts/eco_route.tcl)
+  --text "$(ECO_CORES) $(ECO_ROUTE)" flow/scripts/eco.tcl flow/scripts/eco_apply.tcl \
+  flow/scripts/eco_route.tcl)
 ECO_STAMP := $(STAMPS)/eco.$(ECO_HASH)
 
 stage-cts: $(CTS_STAMP)
@@ -261,8 +265,8 @@ $(FINAL_STAMP): $(call missing,$(RESULTS)/6_final.odb $(RESULTS)/6_final.gds) | 
 
 # The ECO round works in a variant of its own, from copies of the final database, SDC and SPEF,
 # and ends with that variant's final report and GDS. Threshold swaps first (eco.tcl, made by
-# eco_apply.tcl without routing), then upsizing and hold buffers on what still fails, whose nets
-# are routed again (eco_route.tcl).
+# eco_apply.tcl without routing), then, with ECO_ROUTE=1, slew repair, upsizing and hold buffers
+# on what still fails, whose nets are routed again (eco_route.tcl).
 $(ECO_STAMP): $(call missing,$(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/6_final.gds) | $(FINAL_STAMP)
 	@test "$(ECO_HASH)" != failed || { echo "eco: an input is missing"; exit 1; }
 	rm -rf $(ECO_RESULTS) $(ECO_LOGS)
@@ -275,9 +279,11 @@ $(ECO_STAMP): $(call missing,$(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/6_final.g
 	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) NUM_CORES=$(ECO_CORES) run \
 	  RUN_SCRIPT=$(ROOT)/flow/scripts/eco_apply.tcl RUN_LOG_NAME_STEM=6_0_eco_apply
 	test -s $(ECO_RESULTS)/6_1_fill.odb
-	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) NUM_CORES=$(ECO_CORES) run \
-	  RUN_SCRIPT=$(ROOT)/flow/scripts/eco_route.tcl RUN_LOG_NAME_STEM=6_0_eco_route
-	test -f $(ECO_RESULTS)/6_0_eco_route.changes
+	if [ "$(ECO_ROUTE)" = 1 ]; then \
+	  $(ORFS) FLOW_VARIANT=$(ECO_VARIANT) NUM_CORES=$(ECO_CORES) run \
+	    RUN_SCRIPT=$(ROOT)/flow/scripts/eco_route.tcl RUN_LOG_NAME_STEM=6_0_eco_route && \
+	  test -f $(ECO_RESULTS)/6_0_eco_route.changes; \
+	fi
 	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) NUM_CORES=$(ECO_CORES) do-6_final.sdc do-6_report do-gds
 	mkdir -p $(STAMPS)
 	rm -f $(STAMPS)/eco.*
