@@ -456,14 +456,15 @@ Signals route on M2 to M7.
 
 Setup misses left after routing are repaired on the routed database by threshold-voltage swaps alone (``make eco``), as far as swaps reach.
 ``flow/scripts/eco.tcl`` chooses the swaps with the resizer on the extracted parasitics, allowing no other move, and ``flow/scripts/eco_apply.tcl`` makes them on the saved database in a session without the resizer and the global router, checking that each pair of masters has one size and the same pin shapes and that every routed net keeps its wires.
-A swap leaves every placement and wire as it was, so the round needs no routing; rounds that added or resized cells needed a new detailed route of the whole die (run ``base3r`` in ``runs/``).
+A swap leaves every placement and wire as it was, so the round needs no routing. Delay cells are kept out of the swaps, since the threshold move also offers masters of another function with the same footprint (a delay cell was offered a buffer in run ``head2``).
+With ``ECO_ROUTE=1`` the round goes on with ``flow/scripts/eco_route.tcl``: slew repair, upsizing to 2 ps of setup and hold repair to 8 ps with the LVT delay cells, then only the new and resized cells are legalized, and the nets on them and on the cells beside them are routed again by the incremental global router and the detailed router. It is off by default: on the full design the detailed router went over the whole die again at the pace of a first route (run ``head2``), so a hold miss left after routing is not repaired yet.
 ``make signoff`` signs off the ECO round's database.
 
 Size
 ====
 
 LANES is 4, the smallest count that meets the latency bound for tail cells (see above).
-The frozen RTL synthesized to 63,895 cells with four lanes (run ``base2``), and with the register declarations changed for the sign-off ``rtl`` check (commits 50affb3 and 685d6ce) it synthesizes to 63,255 (run ``rn1``). Counted as the plan counts them, with fill, tap and decap cells aside, the routed design of run ``base3r`` has 83,692 instances (83,684 standard cells and the eight SRAMs), 7,402 of them hold buffers, against the planned 50,000.
+The frozen RTL synthesized to 63,895 cells with four lanes (run ``base2``), and with the register declarations changed for the sign-off ``rtl`` check (commits 50affb3 and 685d6ce) it synthesizes to 63,255 (run ``rn1``). Counted as the plan counts them, with fill, tap and decap cells aside, the routed design of run ``base3r`` has 83,692 instances (83,684 standard cells and the eight SRAMs), 7,402 of them hold buffers, against the planned 50,000. With the delay cells allowed and the leaf changes of the clock-tree script, the routed design of run ``head2`` has 79,107, 4,307 of them hold buffers.
 Run ``hold_cause`` (``runs/hold_cause.rst``) sorted the 22,409 instances that ``base3r`` added after synthesis: 10,837 slew buffers from timing-driven placement, 7,402 hold buffers, 1,331 clock-tree buffers and 715 dummy loads, 1,814 other slew buffers and 236 port buffers, among smaller groups.
 The slew buffers answer the 80 ps limit on the aged library. With none of the placer's kept (run ``gk1``), the repair after placement inserted 14,842 instead.
 The hold buffers come mostly from skew between clock-gate groups at the FF corner. The median failing path between two groups sees 27.7 ps of skew, of which 17.7 ps is the 5% derate on the clock paths, against a clock-to-output of about 30 ps that the 10 ps uncertainty and the 10 ps repair margin already take two thirds of.
