@@ -309,6 +309,16 @@ The record of each run that decided something is beside this file.
      - 0 after seven passes; DRC clean on 80 of 399 windows
      - 63,887 synthesized, 83,766 final (7,439 hold buffers)
      - :doc:`head1`
+   * - head2
+     - 685d6ce, flow of 4e3ed38 (leaf changes, delay cells for hold), ECO of 128cbd4
+     - sign-off, after the ECO round
+     - -38.7 routed (flow's reading), +0.075 after the ECO round
+     - not read
+     - -0.68 at FF after the ECO round (1 endpoint)
+     - 0 at global route
+     - 0 after nine passes; DRC clean on 80 of 399 windows
+     - 63,255 synthesized, 79,107 final (4,307 hold buffers)
+     - :doc:`head2`
    * - leaf2 to leaf5
      - 7e0e13f; ``head1``'s placement, clock-tree script variants, delay cells for hold
      - global route

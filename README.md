@@ -4,60 +4,60 @@ Icicle-DMAP is the rotated-constellation 2x2 MIMO demapper of a DVB-T2/NGH recei
 It pairs the two cells that carry each rotated symbol, cancels the other symbols that share them with a per-cell MMSE estimate, reduces the pair to a 4x4 real triangle by Givens rotations and scores all 256 candidates (16 at QPSK) on four search lanes, returning eight 6-bit max-log LLRs a pair.
 It is one flat ASAP7 block, `icicle_dmap`, clocked at 1.0 GHz on an aged slow library, with eight 256x128 SRAM banks and an APB register file.
 
-![Routed layout of run head1](runs/head1_route.png)
+![Routed layout of run head2](runs/head2_route.png)
 
-The picture is run `head1` after detailed routing and the ECO round, metal layers M2 to M7 with their supply straps (SRAM field on the west, corridor between the rows, computation on the east).
+The picture is run `head2` after detailed routing and the ECO round, metal layers M2 to M7 with their supply straps (SRAM field on the west, corridor between the rows, computation on the east).
 
 ## Status
 
 The design is not signed off.
-The latest whole run, `head1` (`runs/head1.rst`), is `make signoff` from a clean checkout with every stage at commit `c4afd3a` and the RTL frozen at `7e0e13f`; its sign-off run went into `runs/signoff.csv` with `--record`.
-Its verdict is SIGNOFF FAIL: slack failed with no pending row (setup -1.2 ps after the ECO round, hold -7.4 ps at FF on the cell port's data), and the record item failed only on its own pending row.
-Open with a pending row: rtl, clocks and electrical.
-23 checks pass, among them bench, coverage, mutants, gatesim, equivalence with the synthesized netlist, LVS, DRC, routing, IR drop and power.
-The run before it, `rebuild1` (`runs/rebuild1.rst`, commit `7494ed6`), met setup (+0.06 ps) and hold (+2.6 ps) with the older flow and was OPEN on rtl, clocks, electrical and record.
-Figures are from run `head1` unless a row names another run, and the tool's lines are in `runs/head1_signoff.txt`.
+The latest whole run, `head2` (`runs/head2.rst`), is `make signoff` from a clean checkout with every stage up to the final report at commit `4e3ed38` (RTL at `685d6ce`) and the ECO round at `128cbd4`; its sign-off run went into `runs/signoff.csv` with `--record`.
+Its verdict is SIGNOFF FAIL: 24 checks pass; clocks failed on port skew with no pending row (the run's pending file had lost the clocks row, since clock slew, its old cause, had passed at the aged corner), and slack and electrical are open with their rows.
+With the pending rows as committed now, the same figures would read OPEN.
+Setup is met after the ECO round's 52 threshold swaps; hold misses by 0.68 ps at one endpoint at FF, and the ECO round that would repair it after routing is not usable on the full design yet (below).
+The `rtl` check now passes on the final netlist, and clock slew passes (worst 43.8 ps at the aged corner); the clock item fails instead on port skew, which had no pending row in the run and has one now.
+Figures are from run `head2` unless a row names another run, and the tool's lines are in `runs/head2_signoff.txt`.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| sustained 16-QAM throughput, four lanes | at most 64 cycles a pair | 64.00 | bench `+case=workload`, RTL `7e0e13f` and the head's |
-| latency, every pair incl. tail pairs | at most 136 + S (200 at 16-QAM) | 196 | bench, all runs, RTL `7e0e13f` and the head's |
+| sustained 16-QAM throughput, four lanes | at most 64 cycles a pair | 64.00 | bench `+case=workload` |
+| latency, every pair incl. tail pairs | at most 136 + S (200 at 16-QAM) | 196 | bench, all runs |
 | longest `cell_ready` low at one cell per 100 cycles, D = 1024 | reported | 127 cycles | bench `+case=slow_input` |
-| bench, coverage, mutants | pass | pass (lines 100%, branches 465 of 466; two mutant survivors listed in the specification) | whole sign-off run; at the head's RTL, CI |
-| setup at aged SS, 1.0 GHz | 0 | -1.2 ps at one endpoint after the ECO round's 93 swaps (-33.2 ps before it) (fail) | whole sign-off run |
-| hold, every corner and mode | 0 | -7.4 ps at FF from `cell_data` into `u_cell_in.store_req_word` (40 endpoints), -3.9 ps on 3 scan-in pins in shift mode (fail) | whole sign-off run |
-| shift mode at 100 MHz, setup | 0 | +285.7 ps | whole sign-off run |
-| slew | at most 80 ps | 267 pins over at aged SS, worst 124.7 ps at a `u_cell_in` clock pin; 129 of them are APB and scan input ports and the buffers on their nets, which the limits' port model (BUFx2 into 10 fF) puts over 80 ps (open) | whole sign-off run |
-| clock slew | at most 50 ps | 122.2 ps at two `u_cell_in` clock pins (open) | whole sign-off run |
-| clock spread over registers and SRAM clock pins | at most 80 ps | clk 99.5 ps (open), pclk 12.9 ps | `scripts/check_skew.tcl` with the final SPEF |
-| trunk on M5 to M7 | at least 95% | 94.2% of 11,092 um (open) | `scripts/check_trunk.tcl` on the final database |
-| instances, fill, tap and decap aside | about 50,000 | 63,887 synthesized, 83,766 final (7,439 hold buffers) (open); 80,808 at global route with the delay cells allowed (run `leaf3`) | `scripts/check_final.tcl` |
-| SRAM hold buffers (design review R8) | about 5,500 planned | 49 | `scripts/check_final.tcl` |
-| SLVT share of instances | at most 25% | 8.6% | `scripts/check_final.tcl` |
+| bench, coverage, mutants | pass | pass (lines 100%, branches 465 of 466; two mutant survivors listed in the specification) | whole sign-off run; CI |
+| setup at aged SS, 1.0 GHz | 0 | +0.075 ps after the ECO round's 52 swaps (-38.7 ps before it, flow's reading) | whole sign-off run |
+| shift mode at 100 MHz, setup | 0 | +283.6 ps | whole sign-off run |
+| hold, every corner and mode | 0 | -0.68 ps at FF in both modes at one endpoint, `u_tables.tbl_c[150]` (open) | whole sign-off run |
+| slew | at most 80 ps | 214 pins over at aged SS in func, worst 107.1 ps at a clock buffer's input; 67 of them are APB and scan input ports, which the limits' port model (BUFx2 into 10 fF) puts over 80 ps, with 46 input buffers on their nets; 11 clock-tree buffer inputs up to 107.1 ps (open) | whole sign-off run |
+| clock slew | at most 50 ps | pass (worst 43.8 ps at the aged corner in `scripts/check_skew.tcl`) | whole sign-off run |
+| port skew | at most 50 ps | 55.7 ps at `u_cell_in.in_noise_q[5]`, 13 of 517 port registers over (open) | whole sign-off run |
+| clock spread over registers and SRAM clock pins | at most 80 ps | clk 112.8 ps (open), pclk 15.2 ps | `scripts/check_skew.tcl` with the final SPEF |
+| trunk on M5 to M7 | at least 95% | 94.2% of 11,189 um (open) | `scripts/check_trunk.tcl` on the final database |
+| instances, fill, tap and decap aside | about 50,000 | 63,255 synthesized, 79,107 final (4,307 hold buffers) (open) | `scripts/check_final.tcl` |
+| SRAM hold buffers (design review R8) | about 5,500 planned | 5 | `scripts/check_final.tcl` |
+| SLVT share of instances | at most 25% | 8.9% | `scripts/check_final.tcl` |
 | utilization at floorplan, aspect ratio | 56%, at most 1.3 | 56.0%, 1.09 | `scripts/check_floorplan.tcl` |
-| detailed route | no violation | 0 after seven passes, 454,325 um | whole sign-off run |
+| detailed route | no violation | 0 after nine passes, 443,510 um | whole sign-off run |
 | DRC, LVS, antennas | clean | DRC and LVS clean (DRC on 80 of 399 windows, as the command draws them); antennas not judged, since the command finds no antenna rules in the kit | whole sign-off run |
-| IR drop, bumps on a 50 um grid, SRAMs at 2 mW | at most 3% | VSS 2.96% (20.7 mV), VDD 1.88%, at 60.6 mW | whole sign-off run |
+| IR drop, bumps on a 50 um grid, SRAMs at 2 mW | at most 3% | VSS 2.96% (20.7 mV), VDD 2.17%, at 60.5 mW | whole sign-off run |
 | scan chains | 17 by location, flush passes | 16 `clk` chains and one `pclk` chain; flush passes on the final netlist | `flow/scripts/scan_stitch.tcl`, `make scan-flush` |
 | no unknown control output after reset | pass | pass | `make four-state` |
-| final netlist against the RTL | proved or simulated | 334 of 10,764 registers differ or are unmatched on `head1` (open); 0 on the synthesized netlist of the head's RTL, 333 multiplier points left to the check's random runs (run `rn1`, `runs/rtl_names.rst`) | whole sign-off run; `signoff run --only rtl` |
+| final netlist against the RTL | proved or simulated | pass; 399 of 33,295 compare points rest on the check's 20,000 random cycles | whole sign-off run |
 
 Open items stand in `signoff/pending`, each with its figure.
-The 129 input-port pins of the slew item come from a limit that misstates the requirement: with the limits' driver and load the slew at those ports exceeds 80 ps before any wire or cell of the block, so that part of the item cannot close in the block.
+The 67 input ports of the slew item come from a limit that misstates the requirement: with the limits' driver and load the slew at those ports exceeds 80 ps before any wire or cell of the block, so that part of the item cannot close in the block.
 
-### At the head, not yet run to GDS
+### ECO after routing
 
-Since `c4afd3a` the head has taken these changes, which no full run has built yet:
-
-* The RTL declares the LLR unit's running minima and the tables' flipped sums and entry values as packed arrays, and ties the lane number into the lanes' labels (commits `50affb3` and `685d6ce`), because the `rtl` check paired memory rows and constant flops wrongly (run `rn1`, 334 failing registers to 0 on the synthesized netlist). Bench, coverage and mutants pass on it (`.ci/run` in a fresh clone at `08a7ecd`).
-* The clock-tree script splits leaf nets whose registers span more than 40 um and moves a leaf buffer to far registers that lie together (run `leaf5`, `runs/leaf.rst`), and hold repair on the tree and at global route may use the LVT delay cells (run `hold_cause`).
-
-The ECO round now ends with a step that repairs slew, upsizes for setup and inserts hold buffers to an 8 ps margin, legalizes only the new and resized cells and routes their nets again (`flow/scripts/eco_route.tcl`). It was tried on a small routed example block of the flow: a 40 ps hold margin gave 19 hold buffers and +41.1 ps of extracted hold, a 45 ps slew limit gave 5 buffers and 1 resize, both with a clean detailed route; at a 12 ps slew limit the slew repair stopped with a segmentation fault. It has not run on this design yet.
+The ECO round swaps threshold flavours on the routed database, which needs no new routing, and keeps the delay cells out of the swaps.
+With `ECO_ROUTE=1` it goes on with `flow/scripts/eco_route.tcl`: slew repair, upsizing and hold repair with the LVT delay cells, legalizing only the changed cells and routing their nets and their neighbours' nets again.
+On a small routed example block of the flow it worked (a 40 ps hold margin gave 19 hold buffers and +41.1 ps of extracted hold, detailed route clean; a 12 ps slew limit stopped its slew repair with a segmentation fault).
+On `head2` it repaired hold to +8.0 ps and setup to +2.5 ps with 136 hold buffers, 26 slew buffers and 10 resized cells, but the detailed router then worked over the whole die at a first route's pace, and it was stopped at 30% of its first pass after 16 minutes.
+It is therefore off by default, and the hold miss of `head2` stays open until a routed ECO that routes only the changed nets, or a hold repair that needs no routing, is found.
 
 ## RTL freeze
 
 The RTL was frozen at commit `7e0e13f`.
-It has changed once since, for a report: commits `50affb3` and `685d6ce` change how three arrays and the lane labels are declared, and every bench run passes on them as before, because the sign-off command's `rtl` check failed on 334 registers of the frozen netlist (`runs/rtl_names.rst`).
+It has changed once since, for a report: commits `50affb3` and `685d6ce` change how three arrays and the lane labels are declared, and every bench run passes on them as before, because the sign-off command's `rtl` check failed on 334 registers of the frozen netlist (`runs/rtl_names.rst`). With them the `rtl` check passes on the final netlist of run `head2`.
 The outline that 56% starting utilization gives for it is fixed in `flow/scripts/floorplan.tcl`: die 184.626 x 200.340 um (36,988.0 um2), core 182.466 x 198.180 um (36,161.1 um2).
 A later RTL change needs a reason from a report, a review or a failing test.
 
