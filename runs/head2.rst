@@ -113,7 +113,7 @@ What follows
 ============
 
 * Hold after routing: a repair that needs no new routing of the die, or a routed ECO whose detailed route touches only the changed nets; the routed step as written is off by default.
-  A swap to the slower twin does not reach the failing path: its cells are all LVT (the launch flop ``SDFHx1``, a delay cell and an ``INVx1``), and a trial that swapped the inverter to ``INVx1_ASAP7_75t_R`` stopped with a segmentation fault in the swap, since the database holds no RVT masters (the flow reads the LVT and SLVT cell views only); the trial's script change was not kept.
+  A swap to the slower twin does not reach the failing path: its cells are all LVT (the launch flop ``SDFHx1``, a delay cell and an ``INVx1``), and a trial of ``flow/scripts/eco.tcl`` that swapped cells on failing hold paths to their slower twins stopped with a segmentation fault in its first swap: the database holds no RVT masters (``INVx1_ASAP7_75t_R`` is not found in it), although the timing views of the RVT inverters and buffers are loaded. The trial's script change was not kept.
 * The ``u_cell_in`` port registers hang late on the tree (port skew 55.7 ps, and the latest register of the ``clk`` spread): balance their group earlier in ``flow/scripts/post_cts.tcl``.
 * The clock-tree buffer inputs over 80 ps (11 pins up to 107.1 ps) and the data nets over 80 ps after routing.
 * Trunk share (94.2%) and the instance count (79,107) stay open.
