@@ -13,7 +13,7 @@ The picture is run `head2` after detailed routing and the ECO round, metal layer
 The design is not signed off.
 The latest whole run, `head2` (`runs/head2.rst`), is `make signoff` from a clean checkout with every stage up to the final report at commit `4e3ed38` (RTL at `685d6ce`) and the ECO round at `128cbd4`; its sign-off run went into `runs/signoff.csv` with `--record`.
 Its verdict is SIGNOFF FAIL: 24 checks pass; clocks failed on port skew with no pending row (the run's pending file had lost the clocks row, since clock slew, its old cause, had passed at the aged corner), and slack and electrical are open with their rows.
-With the pending rows as committed now, the same figures would read OPEN.
+The committed `signoff/pending` now has a row for port skew as well; the command was not run again with it.
 Setup is met after the ECO round's 52 threshold swaps; hold misses by 0.68 ps at one endpoint at FF, and the ECO round that would repair it after routing is not usable on the full design yet (below).
 The `rtl` check now passes on the final netlist, and clock slew passes (worst 43.8 ps at the aged corner); the clock item fails instead on port skew, which had no pending row in the run and has one now.
 Figures are from run `head2` unless a row names another run, and the tool's lines are in `runs/head2_signoff.txt`.
