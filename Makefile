@@ -226,7 +226,7 @@ FINAL_STAMP := $(STAMPS)/final.$(FINAL_HASH)
 
 ECO_HASH := $(call stage_hash,eco,$(config_hash) $(FLOW_SETTINGS) --text $(FINAL_HASH) \
   --text "$(ECO_CORES) $(ECO_ROUTE)" flow/scripts/eco.tcl flow/scripts/eco_apply.tcl \
-  flow/scripts/eco_route.tcl)
+  flow/scripts/eco_route.tcl flow/eco_swaps.txt)
 ECO_STAMP := $(STAMPS)/eco.$(ECO_HASH)
 
 stage-cts: $(CTS_STAMP)
@@ -264,8 +264,8 @@ $(FINAL_STAMP): $(call missing,$(RESULTS)/6_final.odb $(RESULTS)/6_final.gds) | 
 	touch $@
 
 # The ECO round works in a variant of its own, from copies of the final database, SDC and SPEF,
-# and ends with that variant's final report and GDS. Threshold swaps first (eco.tcl, made by
-# eco_apply.tcl without routing), then, with ECO_ROUTE=1, slew repair, upsizing and hold buffers
+# and ends with that variant's final report and GDS. Threshold swaps first (eco.tcl's setup
+# swaps and those listed in flow/eco_swaps.txt, made by eco_apply.tcl without routing), then, with ECO_ROUTE=1, slew repair, upsizing and hold buffers
 # on what still fails, whose nets are routed again (eco_route.tcl).
 $(ECO_STAMP): $(call missing,$(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/6_final.gds) | $(FINAL_STAMP)
 	@test "$(ECO_HASH)" != failed || { echo "eco: an input is missing"; exit 1; }
@@ -273,7 +273,7 @@ $(ECO_STAMP): $(call missing,$(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/6_final.g
 	mkdir -p $(ECO_RESULTS) $(ECO_LOGS)
 	cp $(RESULTS)/1_2_yosys.v $(RESULTS)/4_scan.chains $(RESULTS)/5_route.sdc \
 	  $(RESULTS)/6_final.odb $(RESULTS)/6_final.sdc $(RESULTS)/6_final.spef $(ECO_RESULTS)/
-	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) NUM_CORES=$(ECO_CORES) run \
+	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) NUM_CORES=$(ECO_CORES) ECO_SWAPS=$(ROOT)/flow/eco_swaps.txt run \
 	  RUN_SCRIPT=$(ROOT)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
 	test -f $(ECO_RESULTS)/6_0_eco.swaps
 	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) NUM_CORES=$(ECO_CORES) run \

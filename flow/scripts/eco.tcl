@@ -1,7 +1,9 @@
 # Timing ECO on the routed database, first step: choose threshold-voltage swaps
 #
 # Runs in ORFS's environment on a copy of a routed variant's 6_final.odb, 6_final.sdc and
-# 6_final.spef in this variant's results, and writes the chosen swaps to 6_0_eco.swaps, one
+# 6_final.spef in this variant's results. The resizer chooses swaps for setup, the list in
+# ECO_SWAPS (flow/eco_swaps.txt) adds swaps for hold, port skew and slew, and the whole set goes
+# to 6_0_eco.swaps, one
 # "instance old-master new-master" a line. flow/scripts/eco_apply.tcl then makes them on the
 # saved database. The extracted parasitics stand for both corners, since the kit has one set of
 # extraction rules.
@@ -65,6 +67,41 @@ global_route -start_incremental
 repair_timing -setup -setup_margin 0 -repair_tns 100 -sequence vt_swap -skip_pin_swap \
   -skip_gate_cloning -skip_size_down -skip_buffering -skip_buffer_removal -skip_last_gasp \
   -verbose
+
+# Listed swaps (ECO_SWAPS: "instance old-master new-master" a line, # for comments), chosen on the
+# sign-off timing of the database that the list names: clock buffers whose late branch or slow
+# leaf sets port skew or a hold miss, and drivers whose own transition sets a slew miss. Each
+# instance must still have its old master, or the list was made for another database and the
+# round stops.
+if {[env_var_exists_and_non_empty ECO_SWAPS]} {
+  set listed 0
+  set f [open $::env(ECO_SWAPS)]
+  foreach line [split [read $f] \n] {
+    set line [string trim $line]
+    if {$line eq "" || [string index $line 0] eq "#"} {
+      continue
+    }
+    if {[llength $line] != 3} {
+      utl::error FLW 966 "eco: unreadable line in $::env(ECO_SWAPS): $line"
+    }
+    lassign $line name old_name new_name
+    set inst [$block findInst [string map {[ \\[ ] \\]} $name]]
+    if {$inst eq "NULL"} {
+      utl::error FLW 967 "eco: listed instance $name not in the database"
+    }
+    if {[[$inst getMaster] getName] ne $old_name} {
+      utl::error FLW 968 "eco: listed instance $name is [[$inst getMaster] getName], not $old_name"
+    }
+    if {[[ord::get_db] findMaster $new_name] eq "NULL"} {
+      utl::error FLW 969 "eco: no master $new_name"
+    }
+    replace_cell [get_cells [string map {[ \\[ ] \\] * \\* ? \\?} $name]] $new_name
+    incr listed
+  }
+  close $f
+  utl::info FLW 970 "eco: $listed listed swaps made"
+  eco_report "after the listed swaps"
+}
 
 # Every change must be a swap between twins with one layout: a new, removed or resized cell
 # stops the round, since its wires would no longer match its pins.
