@@ -399,7 +399,8 @@ The tree builder makes the tree with BUFx24 buffers and clock wires estimated on
 Trunk nets (those that feed only buffers) get a rule of double width and spacing and route on M5 to M7 in global routing, and the leaf nets route with the signals.
 Ahead of detailed routing ``flow/scripts/trunk_rule.tcl`` moves the trunk to a rule of double spacing at the default width, because at double width the detailed router left about 10,000 violations of the kit's rectangles-only rule where the wide segments meet the buffers' via stacks, and none at the default width.
 One tree over the gates and the ungated registers with the gates moved up it, and a buffer beside each clock port, was tried from the same placement (runs ``base4`` to ``base7``), but spread ``clk`` over 82.5 ps and ``pclk`` over 106 ps, so it is not used.
-``scripts/check_skew.tcl`` measures the spread of arrivals over every register and SRAM clock pin (at most 80 ps) and ``scripts/check_trunk.tcl`` the share of trunk wire on M5 to M7 (at least 95%).
+``scripts/check_skew.tcl`` measures the spread of arrivals over every register and SRAM clock pin (at most 80 ps) and the transition at every input pin on a clock net (at most 50 ps at the aged corner), and ``scripts/check_trunk.tcl`` the share of trunk wire on M5 to M7 (at least 95%).
+The sign-off command holds the register and SRAM clock pins to the 50 ps clock limit; with propagated clocks the timer holds the tree's inner pins (the inputs of clock buffers, gates and delay buffers) to the 80 ps data limit only, so the project measures them itself.
 
 Floorplan
 =========
@@ -457,7 +458,9 @@ Signals route on M2 to M7.
 Setup misses left after routing are repaired on the routed database by threshold-voltage swaps alone (``make eco``), as far as swaps reach.
 ``flow/scripts/eco.tcl`` chooses the swaps with the resizer on the extracted parasitics, allowing no other move, and ``flow/scripts/eco_apply.tcl`` makes them on the saved database in a session without the resizer and the global router, checking that each pair of masters has one size and the same pin shapes and that every routed net keeps its wires.
 A swap leaves every placement and wire as it was, so the round needs no routing. Delay cells are kept out of the swaps, since the threshold move also offers masters of another function with the same footprint (a delay cell was offered a buffer in run ``head2``).
-With ``ECO_ROUTE=1`` the round goes on with ``flow/scripts/eco_route.tcl``: slew repair, upsizing to 2 ps of setup and hold repair to 8 ps with the LVT delay cells, then only the new and resized cells are legalized, and the nets on them and on the cells beside them are routed again by the incremental global router and the detailed router. It is off by default: on the full design the detailed router went over the whole die again at the pace of a first route (run ``head2``), so a hold miss left after routing is not repaired yet.
+After the resizer's swaps the round makes those listed in ``flow/eco_swaps.txt`` (``ECO_SWAPS``), each as "instance old-master new-master": swaps chosen on the sign-off timing of one database for what the resizer's setup swaps do not reach, namely hold misses (a faster leaf buffer clocks its registers earlier), port skew (faster buffers on a late branch) and slew misses whose driver sets the transition.
+The list holds for the database it was chosen on, and the round stops when a listed instance is missing or has another master.
+With ``ECO_ROUTE=1`` the round goes on with ``flow/scripts/eco_route.tcl``: slew repair, upsizing to 2 ps of setup and hold repair to 8 ps with the LVT delay cells, then only the new and resized cells are legalized, and the nets on them and on the cells beside them are routed again by the incremental global router and the detailed router. It is off by default: on the full design the detailed router went over the whole die again at the pace of a first route (run ``head2``), so misses left after routing are repaired by swaps alone.
 ``make signoff`` signs off the ECO round's database.
 
 Size

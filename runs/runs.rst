@@ -319,6 +319,16 @@ The record of each run that decided something is beside this file.
      - 0 after nine passes; DRC clean on 80 of 399 windows
      - 63,255 synthesized, 79,107 final (4,307 hold buffers)
      - :doc:`head2`
+   * - head3
+     - 685d6ce; ``head2``'s stages, ECO of f181a35 (listed threshold swaps)
+     - sign-off, after the ECO round
+     - +0.075 after the ECO round
+     - not read
+     - +0.538 at FF after the ECO round
+     - 0 at global route
+     - ``head2``'s routing; DRC clean on 80 of 399 windows
+     - 63,255 synthesized, 79,107 final (4,307 hold buffers)
+     - :doc:`head3`
    * - leaf2 to leaf5
      - 7e0e13f; ``head1``'s placement, clock-tree script variants, delay cells for hold
      - global route

@@ -1,4 +1,5 @@
-# Clock arrival spread at the registers and SRAMs after the tree, aged SS corner
+# Clock arrival spread at the registers and SRAMs after the tree, and transition at every input
+# pin of the tree, aged SS corner
 #
 # Needs CHECK_ODB (a database with its clock tree); CHECK_SPEF is read when given, otherwise the
 # parasitics are estimated from placement. Run: openroad -exit -no_splash scripts/check_skew.tcl
@@ -110,6 +111,59 @@ foreach clock {clk pclk} {
   if {$clock eq "clk" && $spread > $limit} {
     fail [format "clk arrival spread %.1f ps over %.0f ps" $spread $limit]
   }
+}
+
+# transition inside the tree
+# The requirement holds clock nets to 50 ps at the aged corner. The sign-off command measures the
+# register and SRAM clock pins; with propagated clocks the timer holds the tree's inner pins (the
+# inputs of clock buffers, gates and splits) to the data limit only, so they are measured here:
+# every input pin on a net that the database marks as a clock net.
+set tree_pins 0
+set tree_over 0
+set tree_worst 0.0
+set tree_worst_pin {}
+set over_list {}
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    # The database escapes the brackets in a name, which makes it a pattern of itself.
+    set pin [get_pins -quiet $name]
+    if {[llength $pin] != 1} {
+      fail "clock net [$net getName]: no timing pin for $name"
+      continue
+    }
+    set slew [get_property $pin slew_max]
+    if {![string is double -strict $slew]} {
+      fail "clock net [$net getName]: no transition at $name ($slew)"
+      continue
+    }
+    incr tree_pins
+    if {$slew > $tree_worst} {
+      set tree_worst $slew
+      set tree_worst_pin [get_full_name $pin]
+    }
+    if {$slew > $slew_limit} {
+      incr tree_over
+      lappend over_list [list $slew [get_full_name $pin]]
+    }
+  }
+}
+if {$tree_pins == 0} {
+  fail "no input pin on a clock net"
+}
+puts [format "check_skew: clock tree %d input pins, worst transition %.1f ps at %s, %d over %.0f ps" \
+  $tree_pins $tree_worst $tree_worst_pin $tree_over $slew_limit]
+foreach item [lrange [lsort -real -decreasing -index 0 $over_list] 0 19] {
+  puts [format "check_skew:   %.1f ps %s" {*}$item]
+}
+if {$tree_over > 0} {
+  fail [format "%d clock-tree input pins over %.0f ps of transition, worst %.1f ps" $tree_over $slew_limit $tree_worst]
 }
 
 # OpenSTA's report_clock_skew stops on its own -clocks option, so it reports every clock.

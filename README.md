@@ -11,12 +11,12 @@ The picture is run `head2` after detailed routing and the ECO round, metal layer
 ## Status
 
 The design is not signed off.
-The latest whole run, `head2` (`runs/head2.rst`), is `make signoff` from a clean checkout with every stage up to the final report at commit `4e3ed38` (RTL at `685d6ce`) and the ECO round at `128cbd4`; its sign-off run went into `runs/signoff.csv` with `--record`.
-Its verdict is SIGNOFF FAIL: 24 checks pass; clocks failed on port skew with no pending row (the run's pending file had lost the clocks row, since clock slew, its old cause, had passed at the aged corner), and slack and electrical are open with their rows.
-The committed `signoff/pending` now has a row for port skew as well; the command was not run again with it.
-Setup is met after the ECO round's 52 threshold swaps; hold misses by 0.68 ps at one endpoint at FF, and the ECO round that would repair it after routing is not usable on the full design yet (below).
-The `rtl` check now passes on the final netlist, and clock slew passes (worst 43.8 ps at the aged corner); the clock item fails instead on port skew, which had no pending row in the run and has one now.
-Figures are from run `head2` unless a row names another run, and the tool's lines are in `runs/head2_signoff.txt`.
+The latest whole run, `head3` (`runs/head3.rst`), is `make signoff` in the clone of run `head2` moved to commit `f181a35`: every stage up to the final report is `head2`'s (commit `4e3ed38`, RTL at `685d6ce`), whose stamps held, and the ECO round was made again with the threshold swaps listed in `flow/eco_swaps.txt`; its sign-off run went into `runs/signoff.csv` with `--record`.
+Its verdict is SIGNOFF OPEN: 26 checks pass, and electrical, the one left, is open with its row in `signoff/pending`.
+Setup, hold, port skew and clock-pin slew now pass at every corner and in both modes; the slew item stays open on the APB and scan port nets (set by the limits' port model), on the `clk` port's net, and on 16 pins of long nets.
+Four own targets stay open: the clock spread, the transition inside the clock tree (measured since this run), the trunk share on M5 to M7, and the instance count.
+Figures are from run `head3` unless a row names another run, and the tool's lines are in `runs/head3_signoff.txt`.
+The layout is `head2`'s (`runs/head2_route.png`), since the ECO round's swaps change no placement and no wire.
 
 | target | specification | measured | source |
 |---|---|---|---|
@@ -24,19 +24,20 @@ Figures are from run `head2` unless a row names another run, and the tool's line
 | latency, every pair incl. tail pairs | at most 136 + S (200 at 16-QAM) | 196 | bench, all runs |
 | longest `cell_ready` low at one cell per 100 cycles, D = 1024 | reported | 127 cycles | bench `+case=slow_input` |
 | bench, coverage, mutants | pass | pass (lines 100%, branches 465 of 466; two mutant survivors listed in the specification) | whole sign-off run; CI |
-| setup at aged SS, 1.0 GHz | 0 | +0.075 ps after the ECO round's 52 swaps (-38.7 ps before it, flow's reading) | whole sign-off run |
+| setup at aged SS, 1.0 GHz | 0 | +0.075 ps after the ECO round's 84 swaps (-38.7 ps before them, flow's reading in run `head2`) | whole sign-off run |
 | shift mode at 100 MHz, setup | 0 | +283.6 ps | whole sign-off run |
-| hold, every corner and mode | 0 | -0.68 ps at FF in both modes at one endpoint, `u_tables.tbl_c[150]` (open) | whole sign-off run |
-| slew | at most 80 ps | 214 pins over at aged SS in func, worst 107.1 ps at a clock buffer's input; 67 of them are APB and scan input ports, which the limits' port model (BUFx2 into 10 fF) puts over 80 ps, with 46 input buffers on their nets; 11 clock-tree buffer inputs up to 107.1 ps (open) | whole sign-off run |
-| clock slew | at most 50 ps | pass (worst 43.8 ps at the aged corner in `scripts/check_skew.tcl`) | whole sign-off run |
-| port skew | at most 50 ps | 55.7 ps at `u_cell_in.in_noise_q[5]`, 13 of 517 port registers over (open) | whole sign-off run |
-| clock spread over registers and SRAM clock pins | at most 80 ps | clk 112.8 ps (open), pclk 15.2 ps | `scripts/check_skew.tcl` with the final SPEF |
+| hold, every corner and mode | 0 | +0.538 ps at FF in both modes (-0.68 ps in run `head2`) | whole sign-off run |
+| slew | at most 80 ps | 149 pins over at aged SS in func (214 in run `head2`): 130 on the APB and scan input ports and their nets, which the limits' port model (BUFx2 into 10 fF) puts over 80 ps; the `clk` port at 91.1 ps and the two inputs on its net; 16 pins of long nets, worst 106.5 ps at a clock buffer's input (open) | whole sign-off run |
+| clock slew at register and SRAM clock pins | at most 50 ps | pass (worst 40.1 ps at TT in the command, 43.8 ps at the aged corner in `scripts/check_skew.tcl`) | whole sign-off run |
+| clock slew at every input pin on a clock net | at most 50 ps | 107 of 12,726 pins over at the aged corner, worst 106.5 ps (open) | `scripts/check_skew.tcl` with the final SPEF, run after the make |
+| port skew | at most 50 ps | 34.1 ps at the aged corner, 35.5 at TT, 37.0 at FF (55.7 ps in run `head2`) | whole sign-off run |
+| clock spread over registers and SRAM clock pins | at most 80 ps | clk 89.2 ps (open; 112.8 in run `head2`), pclk 15.2 ps | `scripts/check_skew.tcl` with the final SPEF |
 | trunk on M5 to M7 | at least 95% | 94.2% of 11,189 um (open) | `scripts/check_trunk.tcl` on the final database |
 | instances, fill, tap and decap aside | about 50,000 | 63,255 synthesized, 79,107 final (4,307 hold buffers) (open) | `scripts/check_final.tcl` |
 | SRAM hold buffers (design review R8) | about 5,500 planned | 5 | `scripts/check_final.tcl` |
 | SLVT share of instances | at most 25% | 8.9% | `scripts/check_final.tcl` |
 | utilization at floorplan, aspect ratio | 56%, at most 1.3 | 56.0%, 1.09 | `scripts/check_floorplan.tcl` |
-| detailed route | no violation | 0 after nine passes, 443,510 um | whole sign-off run |
+| detailed route | no violation | 0 after nine passes, 443,510 um (run `head2`) | whole sign-off run |
 | DRC, LVS, antennas | clean | DRC and LVS clean (DRC on 80 of 399 windows, as the command draws them); antennas not judged, since the command finds no antenna rules in the kit | whole sign-off run |
 | IR drop, bumps on a 50 um grid, SRAMs at 2 mW | at most 3% | VSS 2.96% (20.7 mV), VDD 2.17%, at 60.5 mW | whole sign-off run |
 | scan chains | 17 by location, flush passes | 16 `clk` chains and one `pclk` chain; flush passes on the final netlist | `flow/scripts/scan_stitch.tcl`, `make scan-flush` |
@@ -44,15 +45,18 @@ Figures are from run `head2` unless a row names another run, and the tool's line
 | final netlist against the RTL | proved or simulated | pass; 399 of 33,295 compare points rest on the check's 20,000 random cycles | whole sign-off run |
 
 Open items stand in `signoff/pending`, each with its figure.
-The 67 input ports of the slew item come from a limit that misstates the requirement: with the limits' driver and load the slew at those ports exceeds 80 ps before any wire or cell of the block, so that part of the item cannot close in the block.
+The APB and scan ports of the slew item come from a limit that misstates the requirement: with the limits' driver and load the slew at those ports exceeds 80 ps before any wire or cell of the block, so that part of the item cannot close in the block.
+The slew at inner pins of the clock tree is measured by the project: the command holds register and SRAM clock pins to 50 ps, but with propagated clocks the timer holds the tree's inner pins to the 80 ps data limit only.
 
 ### ECO after routing
 
 The ECO round swaps threshold flavours on the routed database, which needs no new routing, and keeps the delay cells out of the swaps.
+The resizer chooses swaps for setup; then the round makes the swaps listed in `flow/eco_swaps.txt`, chosen on run `head2`'s sign-off timing for its hold miss, its port skew and its slew misses (`runs/head3.rst`).
+The list names instances and masters of that one database, and the round stops when an instance is missing or has another master, so a change to any earlier stage needs the list emptied or chosen again.
 With `ECO_ROUTE=1` it goes on with `flow/scripts/eco_route.tcl`: slew repair, upsizing and hold repair with the LVT delay cells, legalizing only the changed cells and routing their nets and their neighbours' nets again.
 On a small routed example block of the flow it worked (a 40 ps hold margin gave 19 hold buffers and +41.1 ps of extracted hold, detailed route clean; a 12 ps slew limit stopped its slew repair with a segmentation fault).
 On `head2` it repaired hold to +8.0 ps and setup to +2.5 ps with 136 hold buffers, 26 slew buffers and 10 resized cells, but the detailed router then worked over the whole die at a first route's pace, and it was stopped at 30% of its first pass after 16 minutes.
-It is therefore off by default, and the hold miss of `head2` stays open until a routed ECO that routes only the changed nets, or a hold repair that needs no routing, is found.
+It is therefore off by default; the hold miss of `head2` closed with the listed swaps instead, which need no routing.
 
 ## RTL freeze
 
@@ -80,7 +84,7 @@ A later RTL change needs a reason from a report, a review or a failing test.
 
 The project needs the installed `signoff` command (the project's sign-off), OpenROAD-flow-scripts in `$FLOW_HOME` with its ASAP7 platform, Yosys with `read_slang`, Verilator, Icarus Verilog, OpenROAD and KLayout, and Python 3.
 Only SIGNOFF PASS from `signoff run signoff/icicle_dmap.toml` counts as signed off.
-Our own scripts check what the command does not measure: `scripts/check_floorplan.tcl` (utilization, aspect ratio, SRAM placement), `scripts/check_final.tcl` (SLVT share, instances, SRAM hold buffers), `scripts/check_skew.tcl` (clock spread over every register and SRAM clock pin), `scripts/check_trunk.tcl` (trunk wire on M5 to M7), `scripts/scan_flush.py` (a shift through every chain of the final netlist), `scripts/four_state.sh` (no unknown control output after reset) and `scripts/check_lanes.sh` (the lane-count check).
+Our own scripts check what the command does not measure: `scripts/check_floorplan.tcl` (utilization, aspect ratio, SRAM placement), `scripts/check_final.tcl` (SLVT share, instances, SRAM hold buffers), `scripts/check_skew.tcl` (clock spread over every register and SRAM clock pin, transition at every input pin on a clock net), `scripts/check_trunk.tcl` (trunk wire on M5 to M7), `scripts/scan_flush.py` (a shift through every chain of the final netlist), `scripts/four_state.sh` (no unknown control output after reset) and `scripts/check_lanes.sh` (the lane-count check).
 
 ## Commands
 
