@@ -329,6 +329,16 @@ The record of each run that decided something is beside this file.
      - ``head2``'s routing; DRC clean on 80 of 399 windows
      - 63,255 synthesized, 79,107 final (4,307 hold buffers)
      - :doc:`head3`
+   * - tree5 to tree8
+     - 685d6ce; ``head2``'s placement, clock-tree changes on an unmerged branch
+     - clock tree (placement estimate)
+     - not read
+     - not read
+     - not read
+     - not run
+     - not run
+     - spread 79.2 (``head2``) against 87.7 to 333.8 ps; 39 to 187 clock-net inputs over 50 ps
+     - :doc:`tree`
    * - leaf2 to leaf5
      - 7e0e13f; ``head1``'s placement, clock-tree script variants, delay cells for hold
      - global route
