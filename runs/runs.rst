@@ -337,7 +337,7 @@ The record of each run that decided something is beside this file.
      - not read
      - not run
      - not run
-     - spread 79.2 (``head2``) against 87.7 to 333.8 ps; 39 to 187 clock-net inputs over 50 ps
+     - spread 79.2 ps (``head2``) against 88.4 to 333.8 ps; 39 to 187 clock-net inputs over 50 ps
      - :doc:`tree`
    * - leaf2 to leaf5
      - 7e0e13f; ``head1``'s placement, clock-tree script variants, delay cells for hold
