@@ -329,6 +329,16 @@ The record of each run that decided something is beside this file.
      - ``head2``'s routing; DRC clean on 80 of 399 windows
      - 63,255 synthesized, 79,107 final (4,307 hold buffers)
      - :doc:`head3`
+   * - head4
+     - 685d6ce; ``head2``'s stages, ECO of 9e7367b (37 listed swaps)
+     - sign-off, after the ECO round
+     - +0.075 after the ECO round
+     - not read
+     - +0.538 at FF after the ECO round
+     - 0 at global route
+     - ``head2``'s routing; DRC clean on 80 of 399 windows
+     - 63,255 synthesized, 79,107 final (4,307 hold buffers)
+     - :doc:`head4`
    * - tree5 to tree8
      - 685d6ce; ``head2``'s placement, clock-tree changes on an unmerged branch
      - clock tree (placement estimate)

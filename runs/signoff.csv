@@ -10,7 +10,7 @@ icicle_dmap,exceptions,24
 icicle_dmap,hold_slack_ns,0.000538
 icicle_dmap,max_delays_ns,11
 icicle_dmap,period_ns,1
-icicle_dmap,power_mw,60.5239
+icicle_dmap,power_mw,60.5266
 icicle_dmap,setup_slack_ns,7.5e-05
 icicle_dmap,synth_cells,63247
 icicle_dmap,timed_endpoints,44660

@@ -11,11 +11,11 @@ The picture is run `head2` after detailed routing and the ECO round, metal layer
 ## Status
 
 The design is not signed off.
-The latest whole run, `head3` (`runs/head3.rst`), is `make signoff` in the clone of run `head2` moved to commit `f181a35`: every stage up to the final report is `head2`'s (commit `4e3ed38`, RTL at `685d6ce`), whose stamps held, and the ECO round was made again with the threshold swaps listed in `flow/eco_swaps.txt`; its sign-off run went into `runs/signoff.csv` with `--record`.
+The latest whole run, `head4` (`runs/head4.rst`, after `runs/head3.rst`), is `make signoff` in the clone of run `head2` moved to commit `9e7367b`: every stage up to the final report is `head2`'s (commit `4e3ed38`, RTL at `685d6ce`), whose stamps held, and the ECO round was made again with the 37 threshold swaps listed in `flow/eco_swaps.txt`; its sign-off run went into `runs/signoff.csv` with `--record`.
 Its verdict is SIGNOFF OPEN: 26 checks pass, and electrical, the one left, is open with its row in `signoff/pending`.
-Setup, hold, port skew and clock-pin slew now pass at every corner and in both modes; the slew item stays open on the APB and scan port nets (set by the limits' port model), on the `clk` port's net, and on 16 pins of long nets.
-Four own targets stay open: the clock spread, the transition inside the clock tree (measured since this run), the trunk share on M5 to M7, and the instance count.
-Figures are from run `head3` unless a row names another run, and the tool's lines are in `runs/head3_signoff.txt`.
+Setup, hold, port skew and clock-pin slew now pass at every corner and in both modes; the slew item stays open on the APB and scan port nets (set by the limits' port model), on the `clk` port's net, and on 15 pins of long nets.
+Three own targets stay open: the transition inside the clock tree (measured since run `head3`), the trunk share on M5 to M7, and the instance count; the clock spread passes by 0.2 ps.
+Figures are from run `head4` unless a row names another run, and the tool's lines are in `runs/head4_signoff.txt`.
 The layout is `head2`'s (`runs/head2_route.png`), since the ECO round's swaps change no placement and no wire.
 
 | target | specification | measured | source |
@@ -24,14 +24,14 @@ The layout is `head2`'s (`runs/head2_route.png`), since the ECO round's swaps ch
 | latency, every pair incl. tail pairs | at most 136 + S (200 at 16-QAM) | 196 | bench, all runs |
 | longest `cell_ready` low at one cell per 100 cycles, D = 1024 | reported | 127 cycles | bench `+case=slow_input` |
 | bench, coverage, mutants | pass | pass (lines 100%, branches 465 of 466; two mutant survivors listed in the specification) | whole sign-off run; CI |
-| setup at aged SS, 1.0 GHz | 0 | +0.075 ps after the ECO round's 84 swaps (-38.7 ps before them, flow's reading in run `head2`) | whole sign-off run |
+| setup at aged SS, 1.0 GHz | 0 | +0.075 ps after the ECO round's 89 swaps (-38.7 ps before them, flow's reading in run `head2`) | whole sign-off run |
 | shift mode at 100 MHz, setup | 0 | +283.6 ps | whole sign-off run |
-| hold, every corner and mode | 0 | +0.538 ps at FF in both modes (-0.68 ps in run `head2`) | whole sign-off run |
-| slew | at most 80 ps | 149 pins over at aged SS in func (214 in run `head2`): 130 on the APB and scan input ports and their nets, which the limits' port model (BUFx2 into 10 fF) puts over 80 ps; the `clk` port at 91.1 ps and the two inputs on its net; 16 pins of long nets, worst 106.5 ps at a clock buffer's input (open) | whole sign-off run |
+| hold, every corner and mode | 0 | +0.538 ps at FF in both modes (-0.68 ps in run `head2`), +8.8 ps at TT, +11.7 ps at the aged corner | whole sign-off run |
+| slew | at most 80 ps | 148 pins over at aged SS in func (214 in run `head2`): 130 on the APB and scan input ports and their nets, which the limits' port model (BUFx2 into 10 fF) puts over 80 ps; the `clk` port at 91.1 ps and the two inputs on its net; 15 pins of long nets, worst 106.5 ps at a clock buffer's input (open) | whole sign-off run |
 | clock slew at register and SRAM clock pins | at most 50 ps | pass (worst 40.1 ps at TT in the command, 43.8 ps at the aged corner in `scripts/check_skew.tcl`) | whole sign-off run |
-| clock slew at every input pin on a clock net | at most 50 ps | 107 of 12,726 pins over at the aged corner, worst 106.5 ps (open) | `scripts/check_skew.tcl` with the final SPEF, run after the make |
-| port skew | at most 50 ps | 34.1 ps at the aged corner, 35.5 at TT, 37.0 at FF (55.7 ps in run `head2`) | whole sign-off run |
-| clock spread over registers and SRAM clock pins | at most 80 ps | clk 89.2 ps (open; 112.8 in run `head2`), pclk 15.2 ps | `scripts/check_skew.tcl` with the final SPEF |
+| clock slew at every input pin on a clock net | at most 50 ps | 107 of 12,726 pins over at the aged corner, worst 106.5 ps (open) | `scripts/check_skew.tcl` with the final SPEF |
+| port skew | at most 50 ps | 22.6 ps at the aged corner, 29.5 at TT, 34.5 at FF (55.7 ps in run `head2`) | whole sign-off run |
+| clock spread over registers and SRAM clock pins | at most 80 ps | clk 79.8 ps (112.8 in run `head2`), pclk 15.2 ps | `scripts/check_skew.tcl` with the final SPEF |
 | trunk on M5 to M7 | at least 95% | 94.2% of 11,189 um (open) | `scripts/check_trunk.tcl` on the final database |
 | instances, fill, tap and decap aside | about 50,000 | 63,255 synthesized, 79,107 final (4,307 hold buffers) (open) | `scripts/check_final.tcl` |
 | SRAM hold buffers (design review R8) | about 5,500 planned | 5 | `scripts/check_final.tcl` |
@@ -39,7 +39,7 @@ The layout is `head2`'s (`runs/head2_route.png`), since the ECO round's swaps ch
 | utilization at floorplan, aspect ratio | 56%, at most 1.3 | 56.0%, 1.09 | `scripts/check_floorplan.tcl` |
 | detailed route | no violation | 0 after nine passes, 443,510 um (run `head2`) | whole sign-off run |
 | DRC, LVS, antennas | clean | DRC and LVS clean (DRC on 80 of 399 windows, as the command draws them); antennas not judged, since the command finds no antenna rules in the kit | whole sign-off run |
-| IR drop, bumps on a 50 um grid, SRAMs at 2 mW | at most 3% | VSS 2.96% (20.7 mV), VDD 2.17%, at 60.5 mW | whole sign-off run |
+| IR drop, bumps on a 50 um grid, SRAMs at 2 mW | at most 3% | VSS 2.96% (20.7 mV), VDD 2.17%, at 60.53 mW | whole sign-off run |
 | scan chains | 17 by location, flush passes | 16 `clk` chains and one `pclk` chain; flush passes on the final netlist | `flow/scripts/scan_stitch.tcl`, `make scan-flush` |
 | no unknown control output after reset | pass | pass | `make four-state` |
 | final netlist against the RTL | proved or simulated | pass; 399 of 33,295 compare points rest on the check's 20,000 random cycles | whole sign-off run |
@@ -51,7 +51,7 @@ The slew at inner pins of the clock tree is measured by the project: the command
 ### ECO after routing
 
 The ECO round swaps threshold flavours on the routed database, which needs no new routing, and keeps the delay cells out of the swaps.
-The resizer chooses swaps for setup; then the round makes the swaps listed in `flow/eco_swaps.txt`, chosen on run `head2`'s sign-off timing for its hold miss, its port skew and its slew misses (`runs/head3.rst`).
+The resizer chooses swaps for setup; then the round makes the swaps listed in `flow/eco_swaps.txt`, chosen on the sign-off timing of runs `head2` and `head3` for the hold miss, the port skew, the clock spread and slew misses (`runs/head3.rst`, `runs/head4.rst`).
 The list names instances and masters of that one database, and the round stops when an instance is missing or has another master, so a change to any earlier stage needs the list emptied or chosen again.
 With `ECO_ROUTE=1` it goes on with `flow/scripts/eco_route.tcl`: slew repair, upsizing and hold repair with the LVT delay cells, legalizing only the changed cells and routing their nets and their neighbours' nets again.
 On a small routed example block of the flow it worked (a 40 ps hold margin gave 19 hold buffers and +41.1 ps of extracted hold, detailed route clean; a 12 ps slew limit stopped its slew repair with a segmentation fault).
