@@ -47,6 +47,7 @@ The layout is `head2`'s (`runs/head2_route.png`), since the ECO round's swaps ch
 Open items stand in `signoff/pending`, each with its figure.
 The APB and scan ports of the slew item come from a limit that misstates the requirement: with the limits' driver and load the slew at those ports exceeds 80 ps before any wire or cell of the block, so that part of the item cannot close in the block.
 The slew at inner pins of the clock tree is measured by the project: the command holds register and SRAM clock pins to 50 ps, but with propagated clocks the timer holds the tree's inner pins to the 80 ps data limit only.
+Closing it, and the long-net part of the slew item, takes a new tree and a full run; the tree-stage trials so far are in `runs/tree.rst`, and none is merged.
 
 ### ECO after routing
 
