@@ -339,7 +339,7 @@ The record of each run that decided something is beside this file.
      - ``head2``'s routing; DRC clean on 80 of 399 windows
      - 63,255 synthesized, 79,107 final (4,307 hold buffers)
      - :doc:`head4`
-   * - tree5 to tree8
+   * - tree5 to tree10
      - 685d6ce; ``head2``'s placement, clock-tree changes on an unmerged branch
      - clock tree (placement estimate)
      - not read
@@ -347,7 +347,7 @@ The record of each run that decided something is beside this file.
      - not read
      - not run
      - not run
-     - spread 79.2 ps (``head2``) against 88.4 to 333.8 ps; 39 to 187 clock-net inputs over 50 ps
+     - spread 79.2 ps (``head2``) against 82.6 to 333.8 ps; 39 to 187 clock-net inputs over 50 ps (54 in ``head2``)
      - :doc:`tree`
    * - leaf2 to leaf5
      - 7e0e13f; ``head1``'s placement, clock-tree script variants, delay cells for hold
