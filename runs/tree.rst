@@ -1,6 +1,6 @@
-===========================================================
+============================================================
 tree5 to tree10: clock-tree trials for the 50 ps clock limit
-===========================================================
+============================================================
 
 Runs ``tree5`` to ``tree10`` are the clock-tree stage alone, run again from run ``head2``'s placed database (``3_place.odb``, copied into a variant of their own) with the recipe's ORFS command, each with a change to ``flow/config.mk`` or ``flow/scripts/post_cts.tcl`` on a branch that is not merged.
 They look for a tree whose every clock-net input stays under the 50 ps clock limit, which run ``head3``'s final database misses at 107 pins (``runs/head3.rst``).
