@@ -226,6 +226,7 @@ FINAL_STAMP := $(STAMPS)/final.$(FINAL_HASH)
 
 ECO_HASH := $(call stage_hash,eco,$(config_hash) $(FLOW_SETTINGS) --text $(FINAL_HASH) \
   --text "$(ECO_CORES) $(ECO_ROUTE)" flow/scripts/eco.tcl flow/scripts/eco_apply.tcl \
+  flow/scripts/eco_edit.tcl flow/scripts/eco_edit.py flow/eco_edits.txt \
   flow/scripts/eco_route.tcl flow/eco_swaps.txt)
 ECO_STAMP := $(STAMPS)/eco.$(ECO_HASH)
 
@@ -265,8 +266,10 @@ $(FINAL_STAMP): $(call missing,$(RESULTS)/6_final.odb $(RESULTS)/6_final.gds) | 
 
 # The ECO round works in a variant of its own, from copies of the final database, SDC and SPEF,
 # and ends with that variant's final report and GDS. Threshold swaps first (eco.tcl's setup
-# swaps and those listed in flow/eco_swaps.txt, made by eco_apply.tcl without routing), then, with ECO_ROUTE=1, slew repair, upsizing and hold buffers
-# on what still fails, whose nets are routed again (eco_route.tcl).
+# swaps and those listed in flow/eco_swaps.txt, made by eco_apply.tcl without routing), then the
+# edits listed in flow/eco_edits.txt (eco_edit.py: new buffers and larger drivers, their nets
+# routed again with every other wire held), then, with ECO_ROUTE=1, slew repair, upsizing and
+# hold buffers on what still fails, whose nets are routed again (eco_route.tcl).
 $(ECO_STAMP): $(call missing,$(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/6_final.gds) | $(FINAL_STAMP)
 	@test "$(ECO_HASH)" != failed || { echo "eco: an input is missing"; exit 1; }
 	rm -rf $(ECO_RESULTS) $(ECO_LOGS)
@@ -279,6 +282,9 @@ $(ECO_STAMP): $(call missing,$(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/6_final.g
 	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) NUM_CORES=$(ECO_CORES) run \
 	  RUN_SCRIPT=$(ROOT)/flow/scripts/eco_apply.tcl RUN_LOG_NAME_STEM=6_0_eco_apply
 	test -s $(ECO_RESULTS)/6_1_fill.odb
+	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) NUM_CORES=$(ECO_CORES) ECO_EDITS=$(ROOT)/flow/eco_edits.txt run \
+	  RUN_SCRIPT=$(ROOT)/flow/scripts/eco_edit.tcl RUN_LOG_NAME_STEM=6_0_eco_edit
+	test -f $(ECO_RESULTS)/6_0_eco_edit.changes
 	if [ "$(ECO_ROUTE)" = 1 ]; then \
 	  $(ORFS) FLOW_VARIANT=$(ECO_VARIANT) NUM_CORES=$(ECO_CORES) run \
 	    RUN_SCRIPT=$(ROOT)/flow/scripts/eco_route.tcl RUN_LOG_NAME_STEM=6_0_eco_route && \

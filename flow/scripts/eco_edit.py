@@ -1,0 +1,350 @@
+# Listed ECO edits on the routed database, routed again with every other wire held
+#
+# Runs as `openroad -python` after eco_apply.tcl, in the ECO variant's results. Reads the
+# database named by ECO_IN (6_1_fill.odb with the threshold swaps), makes the edits listed in
+# ECO_EDITS, legalizes the new and resized cells around the others, and routes the nets on
+# them again. Writes ECO_OUT and ECO_CHANGES (one "instance old-master new-master" a line,
+# old-master "-" for a new cell).
+#
+# Edits, one a line ('#' starts a comment; coordinates in um, the lower-left corner of the
+# cell before legalization):
+#   resize INSTANCE OLD_MASTER NEW_MASTER
+#       a larger drive in place; the step stops if the instance has another master.
+#   buffer NET NEW_INSTANCE MASTER X Y PIN...
+#       a new buffer whose input is on NET and whose output drives the listed input pins of
+#       NET, which leave NET for the buffer's output net (named NEW_INSTANCE_o).
+#   move INSTANCE X Y
+#       a cell placed anew, nearer its loads; its nets are routed again.
+#   twin DRIVER NEW_INSTANCE X Y PIN...
+#       a copy of the buffer DRIVER, with DRIVER's input, that takes over the listed input pins
+#       of DRIVER's output net.
+# A new net takes the signal type and the non-default rule of the net that it splits.
+#
+# Routing: the detailed router, given a routed database, works over the whole die at a first
+# route's pace. Every net that keeps its wires is therefore held during the route as a special
+# net with its shapes as special wires (its wire parked in the net's global-wire slot), so that
+# the router sees them as fixed and routes only the nets on changed cells. Stored access points
+# are cleared first, since the router otherwise stops writing its result (DRT-0300). After the
+# route each held net gets its own wire back and loses the special shapes. The step stops on
+# any routing violation, on an unrouted net, and on a listed pin that is not on its net.
+
+import fnmatch
+import os
+import sys
+import time
+
+import odb
+from openroad import Design, Tech
+
+t0 = time.time()
+
+
+def fail(msg):
+    print(f"eco_edit: error: {msg}", flush=True)
+    sys.exit(1)
+
+
+def env(name):
+    value = os.environ.get(name, "")
+    if value == "":
+        fail(f"{name} is not set")
+    return value
+
+
+eco_in = env("ECO_IN")
+eco_out = env("ECO_OUT")
+edits_file = env("ECO_EDITS")
+changes_file = env("ECO_CHANGES")
+fill_patterns = env("FILL_CELLS").split()
+threads = int(env("ECO_THREADS"))
+drc_report = env("ECO_DRC_REPORT")
+
+edits = []
+with open(edits_file) as f:
+    for number, line in enumerate(f, 1):
+        words = line.split("#", 1)[0].split()
+        if not words:
+            continue
+        kind = words[0]
+        if kind == "resize" and len(words) == 4:
+            edits.append((number, words))
+        elif kind == "buffer" and len(words) >= 7:
+            edits.append((number, words))
+        elif kind == "twin" and len(words) >= 6:
+            edits.append((number, words))
+        elif kind == "move" and len(words) == 4:
+            edits.append((number, words))
+        else:
+            fail(f"{edits_file}:{number}: cannot read '{line.strip()}'")
+
+tech = Tech()
+design = Design(tech)
+design.readDb(eco_in)
+block = design.getBlock()
+db = block.getDb()
+
+
+def tcl(command):
+    """Runs a Tcl command and stops the step if it fails (evalTclString alone returns the error)."""
+    design.evalTclString(f"set ::eco_rc [catch {{{command}}} ::eco_msg]")
+    if design.evalTclString("set ::eco_rc") != "0":
+        fail(f"'{command}' failed: {design.evalTclString('set ::eco_msg')}")
+    return design.evalTclString("set ::eco_msg")
+
+
+dbu = block.getDbUnitsPerMicron()
+
+if not edits:
+    print("eco_edit: no edits listed; database left as it is", flush=True)
+    design.writeDb(eco_out)
+    open(changes_file, "w").close()
+    sys.exit(0)
+
+
+def find_master(name):
+    master = db.findMaster(name)
+    if master is None:
+        fail(f"no master {name}")
+    return master
+
+
+def find_inst(name):
+    inst = block.findInst(name)
+    if inst is None:
+        fail(f"no instance {name}")
+    return inst
+
+
+def find_pin(path, net):
+    inst_name, term = path.rsplit("/", 1)
+    iterm = find_inst(inst_name).findITerm(term)
+    if iterm is None:
+        fail(f"no pin {path}")
+    if iterm.getNet() is None or iterm.getNet().getName() != net.getName():
+        fail(f"pin {path} is not on net {net.getName()}")
+    if iterm.getIoType() != "INPUT":
+        fail(f"pin {path} is not an input")
+    return iterm
+
+
+def buffer_terms(inst):
+    ins = [t for t in inst.getITerms() if t.getIoType() == "INPUT" and t.isInputSignal()]
+    outs = [t for t in inst.getITerms() if t.getIoType() == "OUTPUT" and t.isOutputSignal()]
+    if len(ins) != 1 or len(outs) != 1:
+        fail(f"{inst.getName()} ({inst.getMaster().getName()}) is not a buffer")
+    return ins[0], outs[0]
+
+
+def new_cell(name, master, x_um, y_um):
+    if block.findInst(name) is not None:
+        fail(f"instance {name} exists already")
+    inst = odb.dbInst.create(block, master, name)
+    inst.setLocation(int(round(x_um * dbu)), int(round(y_um * dbu)))
+    inst.setPlacementStatus("PLACED")
+    return inst
+
+
+def split_net(parent, name):
+    if block.findNet(name) is not None:
+        fail(f"net {name} exists already")
+    net = odb.dbNet.create(block, name)
+    net.setSigType(parent.getSigType())
+    if parent.getNonDefaultRule() is not None:
+        net.setNonDefaultRule(parent.getNonDefaultRule())
+    return net
+
+
+# Fill and decap cells out first, so that new and larger cells find room; they go back after
+# routing. The kit's fill list holds the decap cells too.
+removed_fill = 0
+for inst in list(block.getInsts()):
+    master_name = inst.getMaster().getName()
+    if any(fnmatch.fnmatchcase(master_name, p) for p in fill_patterns):
+        odb.dbInst.destroy(inst)
+        removed_fill += 1
+print(f"eco_edit: {removed_fill} fill and decap cells taken out", flush=True)
+
+before = {}
+for inst in block.getInsts():
+    before[inst.getName()] = (inst.getMaster().getName(), inst.getLocation(), inst.getPlacementStatus())
+
+tcl("set_global_routing_layer_adjustment M2-M7 0.25")
+tcl("set_routing_layers -signal M2-M7 -clock M5-M7")
+tcl("global_route -start_incremental")
+
+changes = []
+split_nets = set()
+for number, words in edits:
+    kind = words[0]
+    if kind == "resize":
+        _, name, old, new = words
+        inst = find_inst(name)
+        if inst.getMaster().getName() != old:
+            fail(f"line {number}: {name} is {inst.getMaster().getName()}, not {old}")
+        if not inst.swapMaster(find_master(new)):
+            fail(f"line {number}: {name} cannot take {new}")
+        changes.append(f"{name} {old} {new}")
+    elif kind == "buffer":
+        _, net_name, name, master_name, x, y = words[:6]
+        net = block.findNet(net_name)
+        if net is None:
+            fail(f"line {number}: no net {net_name}")
+        loads = [find_pin(p, net) for p in words[6:]]
+        inst = new_cell(name, find_master(master_name), float(x), float(y))
+        a, z = buffer_terms(inst)
+        out = split_net(net, f"{name}_o")
+        for iterm in loads:
+            iterm.disconnect()
+            iterm.connect(out)
+        a.connect(net)
+        z.connect(out)
+        split_nets.add(net.getName())
+        changes.append(f"{name} - {master_name}")
+    elif kind == "move":
+        _, name, x, y = words
+        inst = find_inst(name)
+        inst.setLocation(int(round(float(x) * dbu)), int(round(float(y) * dbu)))
+        master_name = inst.getMaster().getName()
+        changes.append(f"{name} {master_name} {master_name} moved")
+    elif kind == "twin":
+        _, driver_name, name, x, y = words[:5]
+        driver = find_inst(driver_name)
+        d_in, d_out = buffer_terms(driver)
+        net = d_out.getNet()
+        loads = [find_pin(p, net) for p in words[5:]]
+        inst = new_cell(name, driver.getMaster(), float(x), float(y))
+        a, z = buffer_terms(inst)
+        out = split_net(net, f"{name}_o")
+        for iterm in loads:
+            iterm.disconnect()
+            iterm.connect(out)
+        a.connect(d_in.getNet())
+        z.connect(out)
+        split_nets.add(net.getName())
+        changes.append(f"{name} - {driver.getMaster().getName()}")
+
+# Legalize the new and resized cells around the others, which are locked meanwhile.
+changed = set(c.split()[0] for c in changes)
+for inst in block.getInsts():
+    if inst.getName() not in changed and inst.isPlaced():
+        inst.setPlacementStatus("LOCKED")
+tcl("detailed_placement")
+for inst in block.getInsts():
+    if inst.getName() in before:
+        status = before[inst.getName()][2]
+        if inst.getPlacementStatus() != status:
+            inst.setPlacementStatus(status)
+moved = 0
+for inst in block.getInsts():
+    name = inst.getName()
+    if name in before and name not in changed:
+        if inst.getLocation() != before[name][1]:
+            moved += 1
+if moved:
+    fail(f"{moved} unchanged instances moved in legalization")
+for inst in block.getInsts():
+    if inst.getName() in changed:
+        x, y = inst.getLocation()
+        print(f"eco_edit: {inst.getName()} {inst.getMaster().getName()} at ({x / dbu:.3f}, {y / dbu:.3f})", flush=True)
+
+# The nets on changed cells, and each net that gave pins to a new one, lose their wires and are
+# routed again.
+touched = {name: block.findNet(name) for name in split_nets}
+for inst in block.getInsts():
+    if inst.getName() in changed:
+        for iterm in inst.getITerms():
+            net = iterm.getNet()
+            if net is not None and not net.isSpecial():
+                touched[net.getName()] = net
+# A new or larger cell can leave a held wire of a cell beside it too close to its pins, which the
+# router cannot move (four M2 spacing violations stood for 30 passes next to a new repeater).
+# The signal nets of each cell that abuts a changed one in its row are therefore routed again
+# too; clock nets keep their wires.
+reach = int(0.2 * dbu)
+boxes = [inst.getBBox() for inst in block.getInsts() if inst.getName() in changed]
+neighbours = 0
+for inst in block.getInsts():
+    if inst.getName() in changed or not inst.isPlaced():
+        continue
+    box = inst.getBBox()
+    for cbox in boxes:
+        if box.yMin() != cbox.yMin():
+            continue
+        if box.xMax() < cbox.xMin() - reach or box.xMin() > cbox.xMax() + reach:
+            continue
+        neighbours += 1
+        for iterm in inst.getITerms():
+            net = iterm.getNet()
+            if net is not None and not net.isSpecial() and net.getSigType() != "CLOCK":
+                touched[net.getName()] = net
+        break
+print(f"eco_edit: {neighbours} cells beside changed ones", flush=True)
+for net in touched.values():
+    if net.getWire() is not None:
+        odb.dbWire.destroy(net.getWire())
+tcl("global_route -end_incremental")
+print(f"eco_edit: {len(changes)} cells new or resized; {len(touched)} nets to route again: {' '.join(sorted(touched))}", flush=True)
+
+# Hold every other routed net.
+held = []
+shapes = 0
+for net in block.getNets():
+    if net.isSpecial() or net.getWire() is None or net.getName() in touched:
+        continue
+    wire = net.getWire()
+    swire = odb.dbSWire.create(net, "ROUTED")
+    it = odb.dbWirePathItr()
+    it.begin(wire)
+    path = odb.dbWirePath()
+    while it.getNextPath(path):
+        ps = odb.dbWirePathShape()
+        while it.getNextShape(ps):
+            s = ps.shape
+            if s.isVia():
+                x, y = s.getViaXY()
+                via = s.getTechVia() or s.getVia()
+                odb.dbSBox.create(swire, via, x, y, "NONE")
+            else:
+                odb.dbSBox.create(swire, s.getTechLayer(), s.xMin(), s.yMin(), s.xMax(), s.yMax(), "NONE")
+            shapes += 1
+    parked = odb.dbWire.create(net, True)
+    parked.append(wire)
+    odb.dbWire.destroy(wire)
+    net.clearGuides()
+    net.setSpecial()
+    held.append(net)
+print(f"eco_edit: {len(held)} nets held with {shapes} shapes", flush=True)
+for lib in db.getLibs():
+    for master in lib.getMasters():
+        for index in range(16):
+            master.clearPinAccess(index)
+for inst in block.getInsts():
+    for iterm in inst.getITerms():
+        iterm.clearPrefAccessPoints()
+
+tcl(f"set_thread_count {threads}")
+end_iter = os.environ.get("ECO_DRT_END_ITER", "")
+tcl(f"detailed_route -verbose 1 -output_drc {drc_report}" + (f" -droute_end_iter {int(end_iter)}" if end_iter else ""))
+violations = int(tcl("detailed_route_num_drvs"))
+
+for net in held:
+    net.destroySWires()
+    net.clearSpecial()
+    parked = net.getGlobalWire()
+    wire = odb.dbWire.create(net)
+    wire.append(parked)
+    odb.dbWire.destroy(parked)
+if violations != 0:
+    fail(f"{violations} routing violations after the detailed router ({drc_report})")
+unrouted = [n.getName() for n in touched.values() if n.getWire() is None]
+if unrouted:
+    fail(f"nets left unrouted: {' '.join(unrouted)}")
+
+tcl("filler_placement {" + " ".join(fill_patterns) + "}")
+tcl("check_placement")
+tcl("global_connect")
+design.writeDb(eco_out)
+with open(changes_file, "w") as f:
+    for line in changes:
+        f.write(line + "\n")
+print(f"eco_edit: done in {time.time() - t0:.0f} s", flush=True)
