@@ -339,6 +339,26 @@ The record of each run that decided something is beside this file.
      - ``head2``'s routing; DRC clean on 80 of 399 windows
      - 63,255 synthesized, 79,107 final (4,307 hold buffers)
      - :doc:`head4`
+   * - head5
+     - 685d6ce; ``head2``'s stages, ECO of 213425e (38 listed swaps, 13 listed edits routed again)
+     - sign-off, after the ECO round
+     - +0.086 after the ECO round
+     - not read
+     - +0.557 at FF after the ECO round
+     - 0 at global route
+     - router's count 0 after the edits' route; the command's routing check and DRC find 4 and 3 corner-spacing markers
+     - 63,255 synthesized, 79,112 final (4,307 hold buffers)
+     - :doc:`head5`
+   * - edit1 to edit3
+     - 685d6ce; ``head2``'s database with ``head4``'s swaps, listed edits of ``eco_edit.py`` (trials before 213425e)
+     - ECO round, routed again and extracted
+     - +0.09
+     - not read
+     - -0.56 to +0.60 at FF
+     - not run
+     - clean after the edits' route
+     - pins over 80 ps at aged SS 139, 130, 130 (148 in ``head4``); 0 at FF and TT in ``edit3``
+     - :doc:`edit`
    * - tree5 to tree10
      - 685d6ce; ``head2``'s placement, clock-tree changes on an unmerged branch
      - clock tree (placement estimate)

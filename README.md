@@ -4,19 +4,19 @@ Icicle-DMAP is the rotated-constellation 2x2 MIMO demapper of a DVB-T2/NGH recei
 It pairs the two cells that carry each rotated symbol, cancels the other symbols that share them with a per-cell MMSE estimate, reduces the pair to a 4x4 real triangle by Givens rotations and scores all 256 candidates (16 at QPSK) on four search lanes, returning eight 6-bit max-log LLRs a pair.
 It is one flat ASAP7 block, `icicle_dmap`, clocked at 1.0 GHz on an aged slow library, with eight 256x128 SRAM banks and an APB register file.
 
-![Routed layout of run head2](runs/head2_route.png)
+![Routed layout of run head5](runs/head5_route.png)
 
-The picture is run `head2` after detailed routing and the ECO round, metal layers M2 to M7 with their supply straps (SRAM field on the west, corridor between the rows, computation on the east).
+The picture is run `head5` after detailed routing and the ECO round, metal layers M2 to M7 with their supply straps (SRAM field on the west, corridor between the rows, computation on the east).
 
 ## Status
 
 The design is not signed off.
-The latest whole run, `head4` (`runs/head4.rst`, after `runs/head3.rst`), is `make signoff` in the clone of run `head2` moved to commit `9e7367b`: every stage up to the final report is `head2`'s (commit `4e3ed38`, RTL at `685d6ce`), whose stamps held, and the ECO round was made again with the 37 threshold swaps listed in `flow/eco_swaps.txt`; its sign-off run went into `runs/signoff.csv` with `--record`.
-Its verdict is SIGNOFF OPEN: 26 checks pass, and electrical, the one left, is open with its row in `signoff/pending`.
-Setup, hold, port skew and clock-pin slew now pass at every corner and in both modes; the slew item stays open on the APB and scan port nets (set by the limits' port model), on the `clk` port's net, and on 15 pins of long nets.
-Three own targets stay open: the transition inside the clock tree (measured since run `head3`), the trunk share on M5 to M7, and the instance count; the clock spread passes by 0.2 ps.
-Figures are from run `head4` unless a row names another run, and the tool's lines are in `runs/head4_signoff.txt`.
-The layout is `head2`'s (`runs/head2_route.png`), since the ECO round's swaps change no placement and no wire.
+The latest whole run, `head5` (`runs/head5.rst`), is `make signoff` in the clone of run `head2` moved to commit `213425e`: every stage up to the final report is `head2`'s (commit `4e3ed38`, RTL at `685d6ce`), whose stamps held, and the ECO round was made again with the 38 threshold swaps of `flow/eco_swaps.txt` and, new in that commit, the 13 edits of `flow/eco_edits.txt` (a root buffer at the `clk` port, clock twins and repeaters, larger and moved data drivers), whose nets were routed again; its sign-off run went into `runs/signoff.csv` with `--record`.
+Its verdict is SIGNOFF FAIL: 24 checks pass, routing and DRC fail on four corner-spacing markers that the edits' route left against wires it held, and electrical is open with its row in `signoff/pending`.
+The edits cleared every pin of the design's own over the 80 ps slew limit in the functional mode (15 long-net pins and the `clk` port's net in run `head4`); what is left there is the APB and scan port nets, set by the limits' port model.
+Since that run, commit `43ae78b` adds eight output-buffer swaps for the shift mode's slew, which no whole run has used yet. The markers need a rule check of the routed area in the edits' step, by tiles, with each marked pair routed again (`runs/head5.rst`, What follows); the step does not have it yet.
+Three own targets stay open: the transition inside the clock tree, the trunk share on M5 to M7, and the instance count; the clock spread passes by 0.2 ps.
+Figures are from run `head5` unless a row names another run, and the tool's lines are in `runs/head5_signoff.txt`.
 
 | target | specification | measured | source |
 |---|---|---|---|
@@ -24,22 +24,22 @@ The layout is `head2`'s (`runs/head2_route.png`), since the ECO round's swaps ch
 | latency, every pair incl. tail pairs | at most 136 + S (200 at 16-QAM) | 196 | bench, all runs |
 | longest `cell_ready` low at one cell per 100 cycles, D = 1024 | reported | 127 cycles | bench `+case=slow_input` |
 | bench, coverage, mutants | pass | pass (lines 100%, branches 465 of 466; two mutant survivors listed in the specification) | whole sign-off run; CI |
-| setup at aged SS, 1.0 GHz | 0 | +0.075 ps after the ECO round's 89 swaps (-38.7 ps before them, flow's reading in run `head2`) | whole sign-off run |
+| setup at aged SS, 1.0 GHz | 0 | +0.086 ps after the ECO round (-38.7 ps before it, flow's reading in run `head2`) | whole sign-off run |
 | shift mode at 100 MHz, setup | 0 | +283.6 ps | whole sign-off run |
-| hold, every corner and mode | 0 | +0.538 ps at FF in both modes (-0.68 ps in run `head2`), +8.8 ps at TT, +11.7 ps at the aged corner | whole sign-off run |
-| slew | at most 80 ps | 148 pins over at aged SS in func (214 in run `head2`): 130 on the APB and scan input ports and their nets, which the limits' port model (BUFx2 into 10 fF) puts over 80 ps; the `clk` port at 91.1 ps and the two inputs on its net; 15 pins of long nets, worst 106.5 ps at a clock buffer's input (open) | whole sign-off run |
+| hold, every corner and mode | 0 | +0.557 ps at FF in both modes, +0.64 ps at TT, +2.45 ps at the aged corner | whole sign-off run |
+| slew | at most 80 ps | 130 pins over at aged SS in func, all on the APB and scan input ports and their nets, which the limits' port model (BUFx2 into 10 fF) puts over 80 ps; none at TT and FF; 422 at aged SS in shift, 406 of them on input-port nets under the same model and 16 on eight output buffers (open) | whole sign-off run |
 | clock slew at register and SRAM clock pins | at most 50 ps | pass (worst 40.1 ps at TT in the command, 43.8 ps at the aged corner in `scripts/check_skew.tcl`) | whole sign-off run |
-| clock slew at every input pin on a clock net | at most 50 ps | 107 of 12,726 pins over at the aged corner, worst 106.5 ps (open) | `scripts/check_skew.tcl` with the final SPEF |
-| port skew | at most 50 ps | 22.6 ps at the aged corner, 29.5 at TT, 34.5 at FF (55.7 ps in run `head2`) | whole sign-off run |
-| clock spread over registers and SRAM clock pins | at most 80 ps | clk 79.8 ps (112.8 in run `head2`), pclk 15.2 ps | `scripts/check_skew.tcl` with the final SPEF |
-| trunk on M5 to M7 | at least 95% | 94.2% of 11,189 um (open) | `scripts/check_trunk.tcl` on the final database |
-| instances, fill, tap and decap aside | about 50,000 | 63,255 synthesized, 79,107 final (4,307 hold buffers) (open) | `scripts/check_final.tcl` |
+| clock slew at every input pin on a clock net | at most 50 ps | 92 of 12,731 pins over at the aged corner, worst 77.3 ps (open; 107 in run `head4`) | `scripts/check_skew.tcl` with the final SPEF |
+| port skew | at most 50 ps | 21.0 ps at the worst corner (34.5 ps in run `head4`) | whole sign-off run |
+| clock spread over registers and SRAM clock pins | at most 80 ps | clk 79.8 ps, pclk 15.2 ps | `scripts/check_skew.tcl` with the final SPEF |
+| trunk on M5 to M7 | at least 95% | 94.1% of 11,152 um (open) | `scripts/check_trunk.tcl` on the final database |
+| instances, fill, tap and decap aside | about 50,000 | 63,255 synthesized, 79,112 final (4,307 hold buffers) (open) | `scripts/check_final.tcl` |
 | SRAM hold buffers (design review R8) | about 5,500 planned | 5 | `scripts/check_final.tcl` |
 | SLVT share of instances | at most 25% | 8.9% | `scripts/check_final.tcl` |
 | utilization at floorplan, aspect ratio | 56%, at most 1.3 | 56.0%, 1.09 | `scripts/check_floorplan.tcl` |
-| detailed route | no violation | 0 after nine passes, 443,510 um (run `head2`) | whole sign-off run |
-| DRC, LVS, antennas | clean | DRC and LVS clean (DRC on 80 of 399 windows, as the command draws them); antennas not judged, since the command finds no antenna rules in the kit | whole sign-off run |
-| IR drop, bumps on a 50 um grid, SRAMs at 2 mW | at most 3% | VSS 2.96% (20.7 mV), VDD 2.17%, at 60.53 mW | whole sign-off run |
+| detailed route | no violation | the router's count 0 (run `head2`'s route, 443,496 um, and the ECO round's); the command's routing check finds 4 corner-spacing markers between re-routed and held nets (open) | whole sign-off run |
+| DRC, LVS, antennas | clean | DRC 3 corner-spacing markers, the routing item's (open), on 80 of 399 windows as the command draws them; LVS clean; antennas not judged, since the command finds no antenna rules in the kit | whole sign-off run |
+| IR drop, bumps on a 50 um grid, SRAMs at 2 mW | at most 3% | VSS 2.96% (20.7 mV), at 60.55 mW | whole sign-off run |
 | scan chains | 17 by location, flush passes | 16 `clk` chains and one `pclk` chain; flush passes on the final netlist | `flow/scripts/scan_stitch.tcl`, `make scan-flush` |
 | no unknown control output after reset | pass | pass | `make four-state` |
 | final netlist against the RTL | proved or simulated | pass; 399 of 33,295 compare points rest on the check's 20,000 random cycles | whole sign-off run |
@@ -47,17 +47,20 @@ The layout is `head2`'s (`runs/head2_route.png`), since the ECO round's swaps ch
 Open items stand in `signoff/pending`, each with its figure.
 The APB and scan ports of the slew item come from a limit that misstates the requirement: with the limits' driver and load the slew at those ports exceeds 80 ps before any wire or cell of the block, so that part of the item cannot close in the block.
 The slew at inner pins of the clock tree is measured by the project: the command holds register and SRAM clock pins to 50 ps, but with propagated clocks the timer holds the tree's inner pins to the 80 ps data limit only.
-Closing it, and the long-net part of the slew item, takes a new tree and a full run; the tree-stage trials so far are in `runs/tree.rst`, and none is merged.
+Closing it takes a new tree and a full run, or more twins on the 16-input tree nets with their hold and spread tried first; the tree-stage trials so far are in `runs/tree.rst`, and none is merged.
 
 ### ECO after routing
 
 The ECO round swaps threshold flavours on the routed database, which needs no new routing, and keeps the delay cells out of the swaps.
-The resizer chooses swaps for setup; then the round makes the swaps listed in `flow/eco_swaps.txt`, chosen on the sign-off timing of runs `head2` and `head3` for the hold miss, the port skew, the clock spread and slew misses (`runs/head3.rst`, `runs/head4.rst`).
-The list names instances and masters of that one database, and the round stops when an instance is missing or has another master, so a change to any earlier stage needs the list emptied or chosen again.
+The resizer chooses swaps for setup; then the round makes the swaps listed in `flow/eco_swaps.txt`, chosen on the sign-off timing of runs `head2` to `head5` for hold misses, the port skew, the clock spread and slew misses (`runs/head3.rst`, `runs/head4.rst`, `runs/head5.rst`).
+Then it makes the edits listed in `flow/eco_edits.txt` with `flow/scripts/eco_edit.py`: new buffers on a net (a root buffer beside the `clk` pin, repeaters on long clock nets), twins of a buffer that take over part of its loads, moved cells and larger drivers (`runs/edit.rst`).
+Only the new, moved and resized cells are legalized, and the nets on them, the nets that gave up pins and the signal nets of the cells beside them are routed again while every other net is held as a special net with its shapes as special wires, so the detailed router routes those nets alone (10 to 17 minutes on the full design, against a whole-die pass at a first route's pace without the hold).
+The router does not hold the new wires to the corner-spacing rule against held shapes, and run `head5` left four such markers; a rule check of the routed area by tiles after the route, with each marked pair routed again, is still to be added.
+Both lists name instances, nets and masters of one database, and the round stops when a name is missing or a master differs, so a change to any earlier stage needs the lists emptied or chosen again.
 With `ECO_ROUTE=1` it goes on with `flow/scripts/eco_route.tcl`: slew repair, upsizing and hold repair with the LVT delay cells, legalizing only the changed cells and routing their nets and their neighbours' nets again.
 On a small routed example block of the flow it worked (a 40 ps hold margin gave 19 hold buffers and +41.1 ps of extracted hold, detailed route clean; a 12 ps slew limit stopped its slew repair with a segmentation fault).
 On `head2` it repaired hold to +8.0 ps and setup to +2.5 ps with 136 hold buffers, 26 slew buffers and 10 resized cells, but the detailed router then worked over the whole die at a first route's pace, and it was stopped at 30% of its first pass after 16 minutes.
-It is therefore off by default; the hold miss of `head2` closed with the listed swaps instead, which need no routing.
+It is therefore off by default.
 
 ## RTL freeze
 
@@ -95,7 +98,7 @@ Our own scripts check what the command does not measure: `scripts/check_floorpla
 | `make libs` | derives the aged SS Liberty set into `build/lib/aged` |
 | `make synth`, `make floorplan`, `make place` | ORFS stages, each redone only when the content of its inputs changes |
 | `make cts`, `make grt`, `make route`, `make final` | clock tree with scan stitching, global route, detailed route, final report and GDS |
-| `make eco` | ECO on the final database in the variant `FLOW_VARIANT_eco`: threshold swaps without routing, then upsizing and hold buffers (LVT delay cells allowed) on what still fails, with their nets routed again, then its final report and GDS |
+| `make eco` | ECO on the final database in the variant `FLOW_VARIANT_eco`: threshold swaps without routing, the listed edits with their nets routed again, and with `ECO_ROUTE=1` upsizing and hold buffers (LVT delay cells allowed) on what still fails, then its final report and GDS |
 | `make signoff` | everything to GDS and the ECO round, then the own checks and the whole sign-off run on the ECO round's database (`SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`) |
 | `make views` | hand-off views: GDS, LEF, slow and fast Liberty, netlist, SPEF and both SDCs |
 | `make check-floorplan`, `make flow-checks` | floorplan targets and flow checks on the placed database |
