@@ -69,5 +69,5 @@ What follows
 
 The edits' route needs a rule check of the routed area once every net has its own wire again, with each marker between a routed net and another routed again with both nets ripped up.
 A first version (``drt::check_drc`` over the bounding box of all routed nets, on an unmerged branch) did not run to the end: on ``head5``'s database that one check grew to 27.6 GB beside the other runs and the kernel stopped it. The check has to go by tiles, as the sign-off command's routing check does (strips of the die, each in a session of its own).
-One tile of 20 by 20 um around the markers at (67.38, 101.12) um, checked alone on ``head5``'s final database, took 35 s and 3.3 GB at two threads and found both (``_009188_`` against ``net26870`` on M2 and M3), beside three corner-spacing markers between pairs of nets that the edits did not route, which the sign-off command did not report.
+One tile of 20 by 20 um around the markers at (67.38, 101.12) um, checked alone on ``head5``'s final database, took 35 s and 3.3 GB at two threads and found both (``_009188_`` against ``net26870`` on M2 and M3), beside six markers between pairs of nets that the edits did not route (five corner spacing, one end-of-line keep-out), which the sign-off command did not report: a local check has to keep to the pairs with a routed net.
 Until the step has that check the listed edits leave these markers, and the next whole run is ``make signoff`` with it in place.
