@@ -349,6 +349,16 @@ The record of each run that decided something is beside this file.
      - router's count 0 after the edits' route; the command's routing check and DRC find 4 and 3 corner-spacing markers
      - 63,255 synthesized, 79,112 final (4,307 hold buffers)
      - :doc:`head5`
+   * - head6
+     - 685d6ce; ``head2``'s stages, ECO of 43ae78b (eight more listed swaps, the same edits)
+     - sign-off, after the ECO round
+     - +0.086 after the ECO round
+     - not read
+     - +0.557 at FF after the ECO round
+     - 0 at global route
+     - as ``head5``: 4 and 3 corner-spacing markers at the command's routing check and DRC
+     - 63,255 synthesized, 79,112 final (4,307 hold buffers)
+     - :doc:`head6`
    * - edit1 to edit3
      - 685d6ce; ``head2``'s database with ``head4``'s swaps, listed edits of ``eco_edit.py`` (trials before 213425e)
      - ECO round, routed again and extracted

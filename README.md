@@ -6,17 +6,17 @@ It is one flat ASAP7 block, `icicle_dmap`, clocked at 1.0 GHz on an aged slow li
 
 ![Routed layout of run head5](runs/head5_route.png)
 
-The picture is run `head5` after detailed routing and the ECO round, metal layers M2 to M7 with their supply straps (SRAM field on the west, corridor between the rows, computation on the east).
+The picture is run `head5` (whose layout run `head6` keeps) after detailed routing and the ECO round, metal layers M2 to M7 with their supply straps (SRAM field on the west, corridor between the rows, computation on the east).
 
 ## Status
 
 The design is not signed off.
-The latest whole run, `head5` (`runs/head5.rst`), is `make signoff` in the clone of run `head2` moved to commit `213425e`: every stage up to the final report is `head2`'s (commit `4e3ed38`, RTL at `685d6ce`), whose stamps held, and the ECO round was made again with the 38 threshold swaps of `flow/eco_swaps.txt` and, new in that commit, the 13 edits of `flow/eco_edits.txt` (a root buffer at the `clk` port, clock twins and repeaters, larger and moved data drivers), whose nets were routed again; its sign-off run went into `runs/signoff.csv` with `--record`.
+The latest whole run, `head6` (`runs/head6.rst`, after `runs/head5.rst`), is `make signoff` at commit `43ae78b` in a second clone of run `head2`'s: every stage up to the final report is `head2`'s (commit `4e3ed38`, RTL at `685d6ce`), whose stamps held, and the ECO round was made again with the 46 threshold swaps of `flow/eco_swaps.txt` and the 13 edits of `flow/eco_edits.txt` (a root buffer at the `clk` port, clock twins and repeaters, larger and moved data drivers), whose nets were routed again; its sign-off run went into `runs/signoff.csv` with `--record`.
 Its verdict is SIGNOFF FAIL: 24 checks pass, routing and DRC fail on four corner-spacing markers that the edits' route left against wires it held, and electrical is open with its row in `signoff/pending`.
-The edits cleared every pin of the design's own over the 80 ps slew limit in the functional mode (15 long-net pins and the `clk` port's net in run `head4`); what is left there is the APB and scan port nets, set by the limits' port model.
-Since that run, commit `43ae78b` adds eight output-buffer swaps for the shift mode's slew, which no whole run has used yet. The markers need a rule check of the routed area in the edits' step, by tiles, with each marked pair routed again (`runs/head5.rst`, What follows); the step does not have it yet.
+The ECO round cleared every pin of the design's own over the 80 ps slew limit (15 long-net pins and the `clk` port's net in run `head4`, eight output buffers in the shift mode in run `head5`); what is left is input-port nets, set by the limits' port model.
+The markers need a rule check of the routed area in the edits' step, by tiles, with each marked pair routed again (`runs/head5.rst`, What follows); the step does not have it yet.
 Three own targets stay open: the transition inside the clock tree, the trunk share on M5 to M7, and the instance count; the clock spread passes by 0.2 ps.
-Figures are from run `head5` unless a row names another run, and the tool's lines are in `runs/head5_signoff.txt`.
+Figures are from run `head6` unless a row names another run (`head5`'s read the same except the shift mode's slew), and the tool's lines are in `runs/head6_signoff.txt`.
 
 | target | specification | measured | source |
 |---|---|---|---|
@@ -27,7 +27,7 @@ Figures are from run `head5` unless a row names another run, and the tool's line
 | setup at aged SS, 1.0 GHz | 0 | +0.086 ps after the ECO round (-38.7 ps before it, flow's reading in run `head2`) | whole sign-off run |
 | shift mode at 100 MHz, setup | 0 | +283.6 ps | whole sign-off run |
 | hold, every corner and mode | 0 | +0.557 ps at FF in both modes, +0.64 ps at TT, +2.45 ps at the aged corner | whole sign-off run |
-| slew | at most 80 ps | 130 pins over at aged SS in func, all on the APB and scan input ports and their nets, which the limits' port model (BUFx2 into 10 fF) puts over 80 ps; none at TT and FF; 422 at aged SS in shift, 406 of them on input-port nets under the same model and 16 on eight output buffers (open) | whole sign-off run |
+| slew | at most 80 ps | 130 pins over at aged SS in func, all on the APB and scan input ports and their nets, which the limits' port model (BUFx2 into 10 fF) puts over 80 ps; none at TT and FF; 406 at aged SS in shift, all on input-port nets under the model that the limits give every input there (422 in run `head5`, 16 of them on eight output buffers) (open) | whole sign-off run |
 | clock slew at register and SRAM clock pins | at most 50 ps | pass (worst 40.1 ps at TT in the command, 43.8 ps at the aged corner in `scripts/check_skew.tcl`) | whole sign-off run |
 | clock slew at every input pin on a clock net | at most 50 ps | 92 of 12,731 pins over at the aged corner, worst 77.3 ps (open; 107 in run `head4`) | `scripts/check_skew.tcl` with the final SPEF |
 | port skew | at most 50 ps | 21.0 ps at the worst corner (34.5 ps in run `head4`) | whole sign-off run |
