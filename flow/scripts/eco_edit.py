@@ -25,8 +25,12 @@
 # net with its shapes as special wires (its wire parked in the net's global-wire slot), so that
 # the router sees them as fixed and routes only the nets on changed cells. Stored access points
 # are cleared first, since the router otherwise stops writing its result (DRT-0300). After the
-# route each held net gets its own wire back and loses the special shapes. The step stops on
-# any routing violation, on an unrouted net, and on a listed pin that is not on its net.
+# route each held net gets its own wire back and loses the special shapes. The router does not
+# hold its new wires to every rule against held shapes, so the detailed router's rule check then
+# goes over the routed nets' area by tiles, and the nets of each marker between a routed net and
+# another are routed again with the rest held, for at most three rounds. The step stops on any
+# routing violation, on a marker left after three rounds, on an unrouted net, and on a listed pin
+# that is not on its net.
 
 import fnmatch
 import os
@@ -93,6 +97,202 @@ def tcl(command):
 
 
 dbu = block.getDbUnitsPerMicron()
+
+
+def route_nets(routing, round_number):
+    """Routes the nets in routing, with every other routed net held as special shapes."""
+    held = []
+    shapes = 0
+    for net in block.getNets():
+        if net.isSpecial() or net.getWire() is None or net.getName() in routing:
+            continue
+        wire = net.getWire()
+        swire = odb.dbSWire.create(net, "ROUTED")
+        it = odb.dbWirePathItr()
+        it.begin(wire)
+        path = odb.dbWirePath()
+        while it.getNextPath(path):
+            ps = odb.dbWirePathShape()
+            while it.getNextShape(ps):
+                s = ps.shape
+                if s.isVia():
+                    x, y = s.getViaXY()
+                    via = s.getTechVia() or s.getVia()
+                    odb.dbSBox.create(swire, via, x, y, "NONE")
+                else:
+                    odb.dbSBox.create(swire, s.getTechLayer(), s.xMin(), s.yMin(), s.xMax(), s.yMax(), "NONE")
+                shapes += 1
+        parked = odb.dbWire.create(net, True)
+        parked.append(wire)
+        odb.dbWire.destroy(wire)
+        net.clearGuides()
+        net.setSpecial()
+        held.append(net)
+    print(f"eco_edit: route {round_number}: {len(routing)} nets to route, {len(held)} held with {shapes} shapes", flush=True)
+    missing = [n.getName() for n in routing.values() if len(list(n.getGuides())) == 0 and n.getWire() is None]
+    if missing:
+        fail(f"route {round_number}: nets without global-route guides: {' '.join(missing)}")
+    for lib in db.getLibs():
+        for master in lib.getMasters():
+            for index in range(16):
+                master.clearPinAccess(index)
+    for inst in block.getInsts():
+        for iterm in inst.getITerms():
+            iterm.clearPrefAccessPoints()
+    tcl(f"set_thread_count {threads}")
+    end_iter = os.environ.get("ECO_DRT_END_ITER", "")
+    report = f"{drc_report}.{round_number}"
+    tcl(f"detailed_route -verbose 1 -output_drc {report}" + (f" -droute_end_iter {int(end_iter)}" if end_iter else ""))
+    violations = int(tcl("detailed_route_num_drvs"))
+    for net in held:
+        net.destroySWires()
+        net.clearSpecial()
+        parked = net.getGlobalWire()
+        wire = odb.dbWire.create(net)
+        wire.append(parked)
+        odb.dbWire.destroy(parked)
+    if violations != 0:
+        fail(f"route {round_number}: {violations} routing violations after the detailed router ({report})")
+    unrouted = [n.getName() for n in routing.values() if n.getWire() is None]
+    if unrouted:
+        fail(f"route {round_number}: nets left unrouted: {' '.join(unrouted)}")
+
+
+# The router sees held shapes as a supply net's and does not hold a new wire to every rule
+# against them: corner spacing on M2 and M3 went unreported between routed and held nets and
+# stood at sign-off. Each route is therefore followed by the detailed router's own rule check
+# of the area of the routed nets. One check of the whole routed area took 27.6 GB, so it goes by
+# tiles of CHECK_TILE: in each tile that a routed net's shape touches, the box around those
+# shapes (plus CHECK_MARGIN) is checked. A 20 um tile took 18 s at 8 threads, of which about
+# 8 s load the design.
+CHECK_TILE = int(20 * dbu)
+CHECK_MARGIN = int(1 * dbu)
+
+
+def check_boxes(routing):
+    tiles = {}
+    for net in routing.values():
+        it = odb.dbWirePathItr()
+        it.begin(net.getWire())
+        path = odb.dbWirePath()
+        while it.getNextPath(path):
+            ps = odb.dbWirePathShape()
+            while it.getNextShape(ps):
+                s = ps.shape
+                for tx in range(s.xMin() // CHECK_TILE, s.xMax() // CHECK_TILE + 1):
+                    for ty in range(s.yMin() // CHECK_TILE, s.yMax() // CHECK_TILE + 1):
+                        x0 = max(s.xMin(), tx * CHECK_TILE)
+                        y0 = max(s.yMin(), ty * CHECK_TILE)
+                        x1 = min(s.xMax(), (tx + 1) * CHECK_TILE)
+                        y1 = min(s.yMax(), (ty + 1) * CHECK_TILE)
+                        box = tiles.get((tx, ty))
+                        if box is None:
+                            tiles[(tx, ty)] = [x0, y0, x1, y1]
+                        else:
+                            box[0] = min(box[0], x0)
+                            box[1] = min(box[1], y0)
+                            box[2] = max(box[2], x1)
+                            box[3] = max(box[3], y1)
+    die = block.getDieArea()
+    boxes = []
+    for key in sorted(tiles):
+        x0, y0, x1, y1 = tiles[key]
+        boxes.append((max(die.xMin(), x0 - CHECK_MARGIN), max(die.yMin(), y0 - CHECK_MARGIN),
+                      min(die.xMax(), x1 + CHECK_MARGIN), min(die.yMax(), y1 + CHECK_MARGIN)))
+    return boxes
+
+
+def read_markers(report):
+    """The markers of a check report: (type, sources, box text) each."""
+    markers = []
+    kind = None
+    sources = None
+    with open(report) as f:
+        for line in f:
+            line = line.strip()
+            if not line:
+                continue
+            if line.startswith("violation type:"):
+                if kind is not None:
+                    fail(f"{report}: a marker without its box before '{line}'")
+                kind = line.split(":", 1)[1].strip()
+                sources = None
+            elif line.startswith("srcs:") and kind is not None and sources is None:
+                sources = tuple(sorted(set(line.split()[1:])))
+            elif line.startswith("bbox =") and kind is not None:
+                markers.append((kind, sources or (), line[len("bbox ="):].strip()))
+                kind = None
+            else:
+                fail(f"{report}: cannot read '{line}'")
+    if kind is not None:
+        fail(f"{report}: the last marker has no box")
+    return markers
+
+
+def new_markers(routing, round_number):
+    """The markers between two sources, one of them a net routed in this round; markers of one net
+    alone are the kit's stock classes, which every routed block shows at its pins."""
+    boxes = check_boxes(routing)
+    t = time.time()
+    found = set()
+    for index, (x0, y0, x1, y1) in enumerate(boxes):
+        report = f"{drc_report}.check{round_number}.{index}"
+        if os.path.exists(report):
+            os.remove(report)
+        tcl(f"drt::check_drc -box {{{x0} {y0} {x1} {y1}}} -output_file {report}")
+        if not os.path.exists(report):
+            fail(f"the rule check wrote no {report}")
+        for kind, sources, where in read_markers(report):
+            nets = [w[4:] for w in sources if w.startswith("net:")]
+            if len(sources) >= 2 and any(n in routing for n in nets):
+                found.add((kind, sources, where))
+        os.remove(report)
+    print(f"eco_edit: check {round_number}: {len(boxes)} boxes in {time.time() - t:.0f} s, "
+          f"{len(found)} markers between a routed net and another", flush=True)
+    for kind, sources, where in sorted(found):
+        print(f"eco_edit:   {kind}: {' '.join(sources)} {where}", flush=True)
+    return sorted(found)
+
+
+def mark_for_global_route(net):
+    """Makes the incremental global router route net again and write its guides: it takes nets
+    whose connections changed, so one pin of the net leaves it and comes back."""
+    for iterm in net.getITerms():
+        iterm.disconnect()
+        iterm.connect(net)
+        return
+    for bterm in net.getBTerms():
+        bterm.disconnect()
+        bterm.connect(net)
+        return
+    fail(f"net {net.getName()} has no pin")
+
+
+# ECO_CHECK_NETS names a file of net names (one a line, as the database spells them): the step
+# then only runs the rule check below over those nets' wires in ECO_IN and fails on a marker
+# between one of them and another net, without editing or writing anything.
+check_file = os.environ.get("ECO_CHECK_NETS", "")
+if check_file:
+    checked = {}
+    with open(check_file) as f:
+        for line in f:
+            name = line.strip()
+            if not name:
+                continue
+            net = block.findNet(name)
+            if net is None:
+                fail(f"{check_file}: no net {name}")
+            if net.getWire() is None:
+                fail(f"{check_file}: net {name} has no wire")
+            checked[name] = net
+    if not checked:
+        fail(f"{check_file} names no net")
+    tcl(f"set_thread_count {threads}")
+    if new_markers(checked, 0):
+        fail("markers between a checked net and another")
+    print("eco_edit: check only: no marker", flush=True)
+    sys.exit(0)
+
 
 if not edits:
     print("eco_edit: no edits listed; database left as it is", flush=True)
@@ -285,60 +485,38 @@ for net in touched.values():
 tcl("global_route -end_incremental")
 print(f"eco_edit: {len(changes)} cells new or resized; {len(touched)} nets to route again: {' '.join(sorted(touched))}", flush=True)
 
-# Hold every other routed net.
-held = []
-shapes = 0
-for net in block.getNets():
-    if net.isSpecial() or net.getWire() is None or net.getName() in touched:
-        continue
-    wire = net.getWire()
-    swire = odb.dbSWire.create(net, "ROUTED")
-    it = odb.dbWirePathItr()
-    it.begin(wire)
-    path = odb.dbWirePath()
-    while it.getNextPath(path):
-        ps = odb.dbWirePathShape()
-        while it.getNextShape(ps):
-            s = ps.shape
-            if s.isVia():
-                x, y = s.getViaXY()
-                via = s.getTechVia() or s.getVia()
-                odb.dbSBox.create(swire, via, x, y, "NONE")
-            else:
-                odb.dbSBox.create(swire, s.getTechLayer(), s.xMin(), s.yMin(), s.xMax(), s.yMax(), "NONE")
-            shapes += 1
-    parked = odb.dbWire.create(net, True)
-    parked.append(wire)
-    odb.dbWire.destroy(wire)
-    net.clearGuides()
-    net.setSpecial()
-    held.append(net)
-print(f"eco_edit: {len(held)} nets held with {shapes} shapes", flush=True)
-for lib in db.getLibs():
-    for master in lib.getMasters():
-        for index in range(16):
-            master.clearPinAccess(index)
-for inst in block.getInsts():
-    for iterm in inst.getITerms():
-        iterm.clearPrefAccessPoints()
-
-tcl(f"set_thread_count {threads}")
-end_iter = os.environ.get("ECO_DRT_END_ITER", "")
-tcl(f"detailed_route -verbose 1 -output_drc {drc_report}" + (f" -droute_end_iter {int(end_iter)}" if end_iter else ""))
-violations = int(tcl("detailed_route_num_drvs"))
-
-for net in held:
-    net.destroySWires()
-    net.clearSpecial()
-    parked = net.getGlobalWire()
-    wire = odb.dbWire.create(net)
-    wire.append(parked)
-    odb.dbWire.destroy(parked)
-if violations != 0:
-    fail(f"{violations} routing violations after the detailed router ({drc_report})")
-unrouted = [n.getName() for n in touched.values() if n.getWire() is None]
-if unrouted:
-    fail(f"nets left unrouted: {' '.join(unrouted)}")
+# Route, check, and route each net of a marker again with the other nets held, at most three
+# rounds.
+routing = dict(touched)
+round_number = 1
+while True:
+    route_nets(routing, round_number)
+    markers = new_markers(routing, round_number)
+    if not markers:
+        break
+    if round_number == 3:
+        fail(f"{len(markers)} markers left after three rounds")
+    round_number += 1
+    tcl("global_route -start_incremental")
+    routing = {}
+    for kind, sources, where in markers:
+        for source in sources:
+            if not source.startswith("net:"):
+                continue
+            net = block.findNet(source[4:])
+            if net is None:
+                fail(f"a marker names no net {source[4:]}")
+            if net.isSpecial():
+                continue
+            routing[net.getName()] = net
+    if not routing:
+        fail("the markers name no signal net to route again")
+    for net in routing.values():
+        if net.getWire() is not None:
+            odb.dbWire.destroy(net.getWire())
+        mark_for_global_route(net)
+    tcl("global_route -end_incremental")
+    touched.update(routing)
 
 tcl("filler_placement {" + " ".join(fill_patterns) + "}")
 tcl("check_placement")
