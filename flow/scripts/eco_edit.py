@@ -268,6 +268,46 @@ def mark_for_global_route(net):
     fail(f"net {net.getName()} has no pin")
 
 
+def unroute_marked(markers):
+    """Takes the wires off the signal nets of the markers and has them routed globally again."""
+    tcl("global_route -start_incremental")
+    nets = {}
+    for kind, sources, where in markers:
+        for source in sources:
+            if not source.startswith("net:"):
+                continue
+            net = block.findNet(source[4:])
+            if net is None:
+                fail(f"a marker names no net {source[4:]}")
+            if net.isSpecial():
+                continue
+            nets[net.getName()] = net
+    if not nets:
+        fail("the markers name no signal net to route again")
+    for net in nets.values():
+        if net.getWire() is not None:
+            odb.dbWire.destroy(net.getWire())
+        mark_for_global_route(net)
+    tcl("global_route -end_incremental")
+    return nets
+
+
+def settle(routing, round_number, markers=None):
+    """Routes and checks routing; while markers stand, routes their nets again, up to round 3.
+    Given markers, starts by routing their nets again."""
+    while True:
+        if markers is None:
+            route_nets(routing, round_number)
+            markers = new_markers(routing, round_number)
+            if not markers:
+                return
+            if round_number == 3:
+                fail(f"{len(markers)} markers left after three rounds")
+            round_number += 1
+        routing = unroute_marked(markers)
+        markers = None
+
+
 # ECO_CHECK_NETS names a file of net names (one a line, as the database spells them): the step
 # then only runs the rule check below over those nets' wires in ECO_IN and fails on a marker
 # between one of them and another net, without editing or writing anything.
@@ -288,7 +328,14 @@ if check_file:
     if not checked:
         fail(f"{check_file} names no net")
     tcl(f"set_thread_count {threads}")
-    if new_markers(checked, 0):
+    markers = new_markers(checked, 0)
+    if markers and os.environ.get("ECO_CHECK_REPAIR", "") == "1":
+        # Test of the repair rounds: the marked nets are routed again and the result written.
+        settle(checked, 2, markers)
+        design.writeDb(eco_out)
+        print("eco_edit: check and repair: no marker left", flush=True)
+        sys.exit(0)
+    if markers:
         fail("markers between a checked net and another")
     print("eco_edit: check only: no marker", flush=True)
     sys.exit(0)
@@ -487,36 +534,7 @@ print(f"eco_edit: {len(changes)} cells new or resized; {len(touched)} nets to ro
 
 # Route, check, and route each net of a marker again with the other nets held, at most three
 # rounds.
-routing = dict(touched)
-round_number = 1
-while True:
-    route_nets(routing, round_number)
-    markers = new_markers(routing, round_number)
-    if not markers:
-        break
-    if round_number == 3:
-        fail(f"{len(markers)} markers left after three rounds")
-    round_number += 1
-    tcl("global_route -start_incremental")
-    routing = {}
-    for kind, sources, where in markers:
-        for source in sources:
-            if not source.startswith("net:"):
-                continue
-            net = block.findNet(source[4:])
-            if net is None:
-                fail(f"a marker names no net {source[4:]}")
-            if net.isSpecial():
-                continue
-            routing[net.getName()] = net
-    if not routing:
-        fail("the markers name no signal net to route again")
-    for net in routing.values():
-        if net.getWire() is not None:
-            odb.dbWire.destroy(net.getWire())
-        mark_for_global_route(net)
-    tcl("global_route -end_incremental")
-    touched.update(routing)
+settle(dict(touched), 1)
 
 tcl("filler_placement {" + " ".join(fill_patterns) + "}")
 tcl("check_placement")
