@@ -103,6 +103,7 @@ def route_nets(routing, round_number):
     """Routes the nets in routing, with every other routed net held as special shapes."""
     held = []
     shapes = 0
+    saved_guides = {}
     for net in block.getNets():
         if net.isSpecial() or net.getWire() is None or net.getName() in routing:
             continue
@@ -125,6 +126,8 @@ def route_nets(routing, round_number):
         parked = odb.dbWire.create(net, True)
         parked.append(wire)
         odb.dbWire.destroy(wire)
+        saved_guides[net.getName()] = [(g.getLayer(), g.getViaLayer(), g.getBox(), g.isCongested())
+                                       for g in net.getGuides()]
         net.clearGuides()
         net.setSpecial()
         held.append(net)
@@ -151,6 +154,8 @@ def route_nets(routing, round_number):
         wire = odb.dbWire.create(net)
         wire.append(parked)
         odb.dbWire.destroy(parked)
+        for layer, via_layer, box, congested in saved_guides[net.getName()]:
+            odb.dbGuide.create(net, layer, via_layer or layer, box, congested)
     if violations != 0:
         fail(f"route {round_number}: {violations} routing violations after the detailed router ({report})")
     unrouted = [n.getName() for n in routing.values() if n.getWire() is None]
@@ -254,23 +259,11 @@ def new_markers(routing, round_number):
     return sorted(found)
 
 
-def mark_for_global_route(net):
-    """Makes the incremental global router route net again and write its guides: it takes nets
-    whose connections changed, so one pin of the net leaves it and comes back."""
-    for iterm in net.getITerms():
-        iterm.disconnect()
-        iterm.connect(net)
-        return
-    for bterm in net.getBTerms():
-        bterm.disconnect()
-        bterm.connect(net)
-        return
-    fail(f"net {net.getName()} has no pin")
-
-
 def unroute_marked(markers):
-    """Takes the wires off the signal nets of the markers and has them routed globally again."""
-    tcl("global_route -start_incremental")
+    """Takes the wires off the signal nets of the markers and gives each a guide on every signal
+    layer over the box of its pins (plus GUIDE_MARGIN), so that the detailed router may route it
+    anew anywhere near; the incremental global router, given nets whose wires were taken off,
+    wrote them no guides."""
     nets = {}
     for kind, sources, where in markers:
         for source in sources:
@@ -284,12 +277,31 @@ def unroute_marked(markers):
             nets[net.getName()] = net
     if not nets:
         fail("the markers name no signal net to route again")
+    tech = db.getTech()
+    layers = [tech.findLayer(name) for name in GUIDE_LAYERS]
+    if any(layer is None for layer in layers):
+        fail(f"a guide layer of {' '.join(GUIDE_LAYERS)} is missing")
+    die = block.getDieArea()
     for net in nets.values():
+        boxes = [iterm.getBBox() for iterm in net.getITerms()] + [bterm.getBBox() for bterm in net.getBTerms()]
+        if not boxes:
+            fail(f"net {net.getName()} has no pin")
+        x0 = max(die.xMin(), min(b.xMin() for b in boxes) - GUIDE_MARGIN)
+        y0 = max(die.yMin(), min(b.yMin() for b in boxes) - GUIDE_MARGIN)
+        x1 = min(die.xMax(), max(b.xMax() for b in boxes) + GUIDE_MARGIN)
+        y1 = min(die.yMax(), max(b.yMax() for b in boxes) + GUIDE_MARGIN)
         if net.getWire() is not None:
             odb.dbWire.destroy(net.getWire())
-        mark_for_global_route(net)
-    tcl("global_route -end_incremental")
+        net.clearGuides()
+        # A wire guide names its own layer as its via layer, as the global router writes them.
+        for layer in layers:
+            odb.dbGuide.create(net, layer, layer, odb.Rect(x0, y0, x1, y1), False)
+    print(f"eco_edit: {len(nets)} nets of the markers given guides over their pins: {' '.join(sorted(nets))}", flush=True)
     return nets
+
+
+GUIDE_LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6", "M7"]
+GUIDE_MARGIN = int(2 * dbu)
 
 
 def settle(routing, round_number, markers=None):
