@@ -359,6 +359,26 @@ The record of each run that decided something is beside this file.
      - as ``head5``: 4 and 3 corner-spacing markers at the command's routing check and DRC
      - 63,255 synthesized, 79,112 final (4,307 hold buffers)
      - :doc:`head6`
+   * - check1, check2
+     - 685d6ce; ``head6``'s edited database, the rule check of ``eco_edit.py`` alone and with its repair rounds (e052c9c, 5d4b378)
+     - ECO round, outside ``make``
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - check1: the four corner-spacing markers of ``head6`` (the check fails, as it should); check2: stopped in its second route before a result (see :doc:`check`)
+     - 79,112
+     - :doc:`check`
+   * - edit4
+     - 685d6ce; ``head2``'s database with the swaps before the output buffers, the 13 edits and 19 clock edits
+     - ECO round, outside ``make``
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - 7 violations (six M3 spacing, one M2 short) standing from pass 20 to 46, stopped; not located
+     - 32 cells new or resized
+     - :doc:`check`
    * - edit1 to edit3
      - 685d6ce; ``head2``'s database with ``head4``'s swaps, listed edits of ``eco_edit.py`` (trials before 213425e)
      - ECO round, routed again and extracted

@@ -1,0 +1,36 @@
+=====================================================================
+check1 and edit4: a rule check after the edits' route, and clock edits
+=====================================================================
+
+Runs ``check1``, ``check2`` and ``edit4`` were made outside ``make`` with ``flow/scripts/eco_edit.py`` in scratch folders of their own, on run ``head2``'s final database with the threshold swaps of ``flow/eco_swaps.txt`` up to the leaf swap for hold at FF (its ECO variant's ``6_1_fill.odb`` before the eight output-buffer swaps), and, for the check alone, on run ``head6``'s edited ``6_1_fill.odb``.
+They decided how the edits' step finds the corner-spacing markers that failed sign-off in runs ``head5`` and ``head6`` (``runs/head5.rst``), and tried a list of clock edits against the 50 ps clock transition limit.
+
+The check
+=========
+
+The router holds the other nets as special shapes and does not hold its new wires to every rule against them, so it counted no violation where the sign-off command's routing check found four corner-spacing markers.
+After each route the step now runs the detailed router's own rule check (``drt::check_drc``) over the routed nets' wires: in each 20 um tile that one of their shapes touches, over the box of those shapes plus 1 um.
+A marker between a routed net and another source counts; a marker of one net alone is one of the kit's stock classes at the pins.
+The nets of each counted marker lose their wires and are routed again with every other net held, for at most three rounds; the step stops on a marker left after the third.
+One check of the whole routed area at once took 27.6 GB and was stopped by the kernel; a 20 um tile took 18 s at 8 threads (5 um 10 s, 40 um 47 s), about 8 s of which load the design.
+
+* ``check1`` (``ECO_CHECK_NETS``, the check alone) on run ``head6``'s edited database, over its 45 routed nets: 42 boxes in 358 s at 8 threads, and the four markers that the sign-off command reported (``Corner Spacing``, ``_009188_``/``net26870`` at 67.38, 101.12 um on M2 and M3; ``net28875``/``net31006`` at 172.31, 134.40 um and ``net28875``/``net40206`` at 170.48, 144.62 um, both M3). The step stopped with ``markers between a checked net and another``: the check is seen to fail on a database that has them.
+* The same 13 edits on the database named above (which lacks the eight output-buffer swaps): the route was clean in 12.6 minutes and the check found no marker (42 boxes, 350 s); the step took 1,352 s. The route depends on the swaps before it, since run ``head6`` made the same edits from a database with those eight swaps and left the four markers.
+* ``check2`` (``ECO_CHECK_REPAIR=1``) takes ``check1``'s markers through the repair rounds. Its first try stopped before routing: the three held nets of the markers had no global-route guides, since the step clears a held net's guides for the route and the incremental global router wrote none for nets whose wires were taken off (the nets were marked by taking one pin off and back). Since commit ``5d4b378`` each marked net gets a guide on M1 to M7 over the box of its pins plus 2 um, and held nets get their guides back after each route. The second try was stopped while its second route (five nets) ran, before it gave a result; it has not been made again.
+
+The repair rounds have not yet been made inside a whole ``make signoff``; the sign-off items ``icicle_dmap:routing`` and ``icicle_dmap:drc`` stay open with run ``head6``'s figures.
+
+Clock edits (edit4)
+===================
+
+Run ``head6`` has 92 clock-net inputs over the 50 ps limit at the aged slow corner, on 20 nets (``scripts/check_skew.tcl``).
+A timing session on ``head6``'s sign-off data (the command's libraries, parasitics and functional constraints) gave each net's subtree latency: all of them lie between 470 and 517 ps, against the tree's earliest pin at 437.7 ps (bank 0's SRAM) and latest at 517.5 ps, so a faster subtree cannot widen the spread.
+``edit4`` added 19 edits to the 13: twins of the drivers of bank 7's capture clock (16 inputs, 15 over, worst 73.3 ps), ``u_tables``' active clock under ``clkbuf_3_5_0`` (13 inputs, 11 over, 77.3 ps), the write-data, output and cell clocks of ``u_store`` and ``u_cancel``, lane 3's select clock, table 1's build clock, the two slot clocks, ``clk_regs`` under ``clkbuf_3_1_0`` and ``u_cell_in`` under ``clkbuf_3_5_0``; the next drive strength (ICGx2) for six clock gates whose output would drive a twin too (bank 6's gate read 71.5 ps with its twin); and the smallest inverter for three balancing loads of the tree builder (6.6 to 9.2 fF, inverters with open outputs) on nets 2 to 4 pins over.
+Legalization moved the ``u_cell_in`` twin from (45, 70) to (30.0, 69.7) um.
+149 nets were routed again (32 cells new or resized, 33 beside them); the detailed router went from 274 violations to 7 (six M3 metal-spacing, one M2 short) by its 20th pass and stood at 6 or 7 through its stubborn-tile passes. It was stopped at pass 46, before it wrote its report, so the violations were not located, and ``edit4`` was not extracted or timed. The list is not in ``flow/eco_edits.txt``.
+
+What follows
+============
+
+* A whole ``make signoff`` with the check and repair rounds, from run ``head2``'s stages as in run ``head6``.
+* ``edit4`` again with the router's report (``ECO_DRT_END_ITER`` to end it early) to locate its violations, then the edits that cause them placed anew, before the list is extracted, timed and committed.
