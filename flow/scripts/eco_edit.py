@@ -28,12 +28,16 @@
 # route each held net gets its own wire back and loses the special shapes. The router does not
 # hold its new wires to every rule against held shapes, so the detailed router's rule check then
 # goes over the routed nets' area by tiles, and the nets of each marker between a routed net and
-# another are routed again with the rest held, for at most three rounds. The step stops on any
-# routing violation, on a marker left after three rounds, on an unrouted net, and on a listed pin
-# that is not on its net.
+# another are routed again with the rest held, for at most three rounds. The router keeps the
+# design that it loaded first for the rest of its process: a check after a route in one process
+# missed a short drawn after the route, and a route after a check took the held nets for
+# routable ones. Each check and each later route therefore runs in a process of its own (this
+# script again, on the written database). The step stops on any routing violation, on a marker
+# left after three rounds, on an unrouted net, and on a listed pin that is not on its net.
 
 import fnmatch
 import os
+import subprocess
 import sys
 import time
 
@@ -304,47 +308,130 @@ GUIDE_LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6", "M7"]
 GUIDE_MARGIN = int(2 * dbu)
 
 
-def settle(routing, round_number, markers=None):
-    """Routes and checks routing; while markers stand, routes their nets again, up to round 3.
-    Given markers, starts by routing their nets again."""
+def write_names(path, names):
+    with open(path, "w") as f:
+        for name in sorted(names):
+            f.write(name + "\n")
+
+
+def read_names(path):
+    names = []
+    with open(path) as f:
+        for line in f:
+            name = line.rstrip("\n")
+            if name:
+                names.append(name)
+    if not names:
+        fail(f"{path} names no net")
+    return names
+
+
+def write_markers(path, markers):
+    with open(path, "w") as f:
+        for kind, sources, where in markers:
+            f.write(f"{kind}\t{' '.join(sources)}\t{where}\n")
+
+
+def read_marker_file(path):
+    markers = []
+    with open(path) as f:
+        for number, line in enumerate(f, 1):
+            fields = line.rstrip("\n").split("\t")
+            if len(fields) != 3 or not fields[0] or not fields[1]:
+                fail(f"{path}:{number}: cannot read '{line.strip()}'")
+            markers.append((fields[0], tuple(fields[1].split()), fields[2]))
+    return markers
+
+
+def run_self(settings):
+    """This script again in a process of its own, with settings added to the environment."""
+    child = dict(os.environ)
+    for name in ("ECO_CHECK_NETS", "ECO_CHECK_REPAIR", "ECO_MARKERS_OUT", "ECO_REPAIR_MARKERS",
+                 "ECO_ROUND", "ECO_ROUTED_OUT"):
+        child.pop(name, None)
+    child.update(settings)
+    rc = subprocess.run(["openroad", "-python", "-exit", os.path.abspath(__file__)], env=child).returncode
+    if rc != 0:
+        told = " ".join(f"{k}={v}" for k, v in sorted(settings.items()))
+        fail(f"a step in a process of its own ({told}) stopped with code {rc}")
+
+
+def settle(database, routed, round_number, database_in=None):
+    """Checks the nets routed in round round_number in database, and while markers stand routes
+    their nets again, up to round 3, each check and route in a process of its own. Given
+    database_in, the first route of the marked nets reads it and writes database."""
+    source = database_in or database
     while True:
-        if markers is None:
-            route_nets(routing, round_number)
-            markers = new_markers(routing, round_number)
-            if not markers:
-                return
-            if round_number == 3:
-                fail(f"{len(markers)} markers left after three rounds")
-            round_number += 1
-        routing = unroute_marked(markers)
-        markers = None
+        nets_file = f"{drc_report}.nets{round_number}"
+        markers_file = f"{drc_report}.markers{round_number}"
+        write_names(nets_file, routed)
+        if os.path.exists(markers_file):
+            os.remove(markers_file)
+        run_self({"ECO_IN": database, "ECO_CHECK_NETS": nets_file, "ECO_MARKERS_OUT": markers_file,
+                  "ECO_ROUND": str(round_number)})
+        if not os.path.exists(markers_file):
+            fail(f"the check wrote no {markers_file}")
+        markers = read_marker_file(markers_file)
+        if not markers:
+            return
+        if round_number == 3:
+            fail(f"{len(markers)} markers left after three rounds ({markers_file})")
+        round_number += 1
+        routed_file = f"{drc_report}.routed{round_number}"
+        if os.path.exists(routed_file):
+            os.remove(routed_file)
+        run_self({"ECO_IN": source, "ECO_OUT": database, "ECO_REPAIR_MARKERS": markers_file,
+                  "ECO_ROUND": str(round_number), "ECO_ROUTED_OUT": routed_file})
+        source = database
+        routed = read_names(routed_file)
+
+
+# ECO_REPAIR_MARKERS names a marker file of the check below: the step then takes the wires off
+# the markers' signal nets in ECO_IN, routes them again with every other net held (round
+# ECO_ROUND), and writes ECO_OUT and the routed nets' names to ECO_ROUTED_OUT.
+repair_file = os.environ.get("ECO_REPAIR_MARKERS", "")
+if repair_file:
+    round_number = int(env("ECO_ROUND"))
+    routed_out = env("ECO_ROUTED_OUT")
+    markers = read_marker_file(repair_file)
+    if not markers:
+        fail(f"{repair_file} holds no marker")
+    routing = unroute_marked(markers)
+    route_nets(routing, round_number)
+    design.writeDb(eco_out)
+    write_names(routed_out, routing)
+    print(f"eco_edit: route {round_number} written to {eco_out}", flush=True)
+    sys.exit(0)
 
 
 # ECO_CHECK_NETS names a file of net names (one a line, as the database spells them): the step
-# then only runs the rule check below over those nets' wires in ECO_IN and fails on a marker
-# between one of them and another net, without editing or writing anything.
+# then only runs the rule check below over those nets' wires in ECO_IN, without editing anything.
+# With ECO_MARKERS_OUT it writes there the markers between one of them and another net (none: an
+# empty file); without it, it fails on such a marker, or with ECO_CHECK_REPAIR=1 routes the
+# marked nets again through the rounds above and writes ECO_OUT (a test of the rounds).
 check_file = os.environ.get("ECO_CHECK_NETS", "")
 if check_file:
     checked = {}
-    with open(check_file) as f:
-        for line in f:
-            name = line.strip()
-            if not name:
-                continue
-            net = block.findNet(name)
-            if net is None:
-                fail(f"{check_file}: no net {name}")
-            if net.getWire() is None:
-                fail(f"{check_file}: net {name} has no wire")
-            checked[name] = net
-    if not checked:
-        fail(f"{check_file} names no net")
+    for name in read_names(check_file):
+        net = block.findNet(name)
+        if net is None:
+            fail(f"{check_file}: no net {name}")
+        if net.getWire() is None:
+            fail(f"{check_file}: net {name} has no wire")
+        checked[name] = net
     tcl(f"set_thread_count {threads}")
-    markers = new_markers(checked, 0)
+    markers = new_markers(checked, int(os.environ.get("ECO_ROUND", "0")))
+    markers_out = os.environ.get("ECO_MARKERS_OUT", "")
+    if markers_out:
+        write_markers(markers_out, markers)
+        sys.exit(0)
     if markers and os.environ.get("ECO_CHECK_REPAIR", "") == "1":
-        # Test of the repair rounds: the marked nets are routed again and the result written.
-        settle(checked, 2, markers)
-        design.writeDb(eco_out)
+        markers_file = f"{drc_report}.markers1"
+        write_markers(markers_file, markers)
+        routed_file = f"{drc_report}.routed2"
+        run_self({"ECO_IN": eco_in, "ECO_OUT": eco_out, "ECO_REPAIR_MARKERS": markers_file,
+                  "ECO_ROUND": "2", "ECO_ROUTED_OUT": routed_file})
+        settle(eco_out, read_names(routed_file), 2)
         print("eco_edit: check and repair: no marker left", flush=True)
         sys.exit(0)
     if markers:
@@ -544,14 +631,16 @@ for net in touched.values():
 tcl("global_route -end_incremental")
 print(f"eco_edit: {len(changes)} cells new or resized; {len(touched)} nets to route again: {' '.join(sorted(touched))}", flush=True)
 
-# Route, check, and route each net of a marker again with the other nets held, at most three
-# rounds.
-settle(dict(touched), 1)
+# Route here (the first use of the router in this process), put the fill back and write the
+# database; then check it, and route each net of a marker again with the other nets held, at
+# most three rounds, each check and route in a process of its own.
+route_nets(dict(touched), 1)
 
 tcl("filler_placement {" + " ".join(fill_patterns) + "}")
 tcl("check_placement")
 tcl("global_connect")
 design.writeDb(eco_out)
+settle(eco_out, list(touched), 1)
 with open(changes_file, "w") as f:
     for line in changes:
         f.write(line + "\n")
