@@ -1,8 +1,8 @@
 =====================================================================
-check1 and edit4: a rule check after the edits' route, and clock edits
+check1 to check3 and edit4: a rule check after the edits' route
 =====================================================================
 
-Runs ``check1``, ``check2`` and ``edit4`` were made outside ``make`` with ``flow/scripts/eco_edit.py`` in scratch folders of their own, on run ``head2``'s final database with the threshold swaps of ``flow/eco_swaps.txt`` up to the leaf swap for hold at FF (its ECO variant's ``6_1_fill.odb`` before the eight output-buffer swaps), and, for the check alone, on run ``head6``'s edited ``6_1_fill.odb``.
+Runs ``check1`` to ``check3`` and ``edit4`` were made outside ``make`` with ``flow/scripts/eco_edit.py`` in scratch folders of their own, on run ``head2``'s final database with the threshold swaps of ``flow/eco_swaps.txt`` up to the leaf swap for hold at FF (its ECO variant's ``6_1_fill.odb`` before the eight output-buffer swaps), and, for the check alone, on run ``head6``'s edited ``6_1_fill.odb``; ``check3`` on a small design (below).
 They decided how the edits' step finds the corner-spacing markers that failed sign-off in runs ``head5`` and ``head6`` (``runs/head5.rst``), and tried a list of clock edits against the 50 ps clock transition limit.
 
 The check
@@ -15,8 +15,21 @@ The nets of each counted marker lose their wires and are routed again with every
 One check of the whole routed area at once took 27.6 GB and was stopped by the kernel; a 20 um tile took 18 s at 8 threads (5 um 10 s, 40 um 47 s), about 8 s of which load the design.
 
 * ``check1`` (``ECO_CHECK_NETS``, the check alone) on run ``head6``'s edited database, over its 45 routed nets: 42 boxes in 358 s at 8 threads, and the four markers that the sign-off command reported (``Corner Spacing``, ``_009188_``/``net26870`` at 67.38, 101.12 um on M2 and M3; ``net28875``/``net31006`` at 172.31, 134.40 um and ``net28875``/``net40206`` at 170.48, 144.62 um, both M3). The step stopped with ``markers between a checked net and another``: the check is seen to fail on a database that has them.
-* The same 13 edits on the database named above (which lacks the eight output-buffer swaps): the route was clean in 12.6 minutes and the check found no marker (42 boxes, 350 s); the step took 1,352 s. The route depends on the swaps before it, since run ``head6`` made the same edits from a database with those eight swaps and left the four markers.
+* The same 13 edits on the database named above (which lacks the eight output-buffer swaps): the route was clean in 12.6 minutes and the check found no marker (42 boxes, 350 s); the step took 1,352 s. That check ran in the process that had routed, and ``check3`` below shows that such a check does not see the database as it stands, so this result says nothing about markers.
 * ``check2`` (``ECO_CHECK_REPAIR=1``) takes ``check1``'s markers through the repair rounds. Its first try stopped before routing: the three held nets of the markers had no global-route guides, since the step clears a held net's guides for the route and the incremental global router wrote none for nets whose wires were taken off (the nets were marked by taking one pin off and back). Since commit ``5d4b378`` each marked net gets a guide on M1 to M7 over the box of its pins plus 2 um, and held nets get their guides back after each route. The second try was stopped while its second route (five nets) ran, before it gave a result; it has not been made again.
+
+The router keeps its design for the process (check3)
+====================================================
+
+``check3`` tried the rounds on a small design of the flow's own examples (``gcd`` on the same kit, built by the flow in a scratch folder), whose routed ``6_1_fill.odb`` was given a short: one net's wire replaced by an M2 segment over another net's M2 wire.
+
+* Check alone, fresh process: one ``Short`` marker between the two nets; the step fails (exit code 1). On the repaired database: no marker (exit code 0).
+* Repair rounds in the one process of commit ``5d4b378``: the check found the short, and the route of the two nets that followed in the same process worked over the whole design, took the held nets for routable ones (100 violations at its last pass, shorts between held nets among them) and then stopped on a held net that already had a wire again: 12 min 45 s, exit code 1.
+* The same route in a fresh process, given the two nets' marker without a check before it: 0 violations in 4 s, and the check after it found no marker.
+* A short drawn into the database after a route, checked in the same process: the check found no marker. The same kind of check found a wire taken off after a first check (a second ``drt::check_drc`` in a process without a route), so it is the route that leaves the router's design behind the database.
+
+Since commit ``fe98dce`` the step routes its edits in its own process, writes the database with the fill back, and then runs each check and each later route as the script again in a process of its own, on the written database (markers and routed nets pass between them in files beside the step's reports).
+On the small design: the repair test found the short, routed the two nets in a process of its own (0 violations), and the check after it found no marker (8 s in all); one resize edit was routed (four nets, 0 violations), checked in a process of its own (no marker) and written (7 s).
 
 The repair rounds have not yet been made inside a whole ``make signoff``; the sign-off items ``icicle_dmap:routing`` and ``icicle_dmap:drc`` stay open with run ``head6``'s figures.
 

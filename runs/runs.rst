@@ -369,6 +369,16 @@ The record of each run that decided something is beside this file.
      - check1: the four corner-spacing markers of ``head6`` (the check fails, as it should); check2: stopped in its second route before a result (see :doc:`check`)
      - 79,112
      - :doc:`check`
+   * - check3
+     - 5d4b378, fe98dce; the flow's small example design, routed, with a short drawn in
+     - the edits' step on its own, outside ``make``
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - a check after a route in one process misses the short; a route after a check reroutes held nets; in processes of their own the rounds find and clear it
+     - not counted
+     - :doc:`check`
    * - edit4
      - 685d6ce; ``head2``'s database with the swaps before the output buffers, the 13 edits and 19 clock edits
      - ECO round, outside ``make``
