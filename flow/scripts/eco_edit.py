@@ -27,13 +27,14 @@
 # are cleared first, since the router otherwise stops writing its result (DRT-0300). After the
 # route each held net gets its own wire back and loses the special shapes. The router does not
 # hold its new wires to every rule against held shapes, so the detailed router's rule check then
-# goes over the routed nets' area by tiles, and the nets of each marker between a routed net and
-# another are routed again with the rest held, for at most three rounds. The router keeps the
+# goes over the routed nets' area by tiles, and for each marker between a routed net and another
+# the routed net (the other one if that is a clock net) is routed again with the rest held and
+# the marked spot blocked, for at most ROUNDS rounds. The router keeps the
 # design that it loaded first for the rest of its process: a check after a route in one process
 # missed a short drawn after the route, and a route after a check took the held nets for
 # routable ones. Each check and each later route therefore runs in a process of its own (this
 # script again, on the written database). The step stops on any routing violation, on a marker
-# left after three rounds, on an unrouted net, and on a listed pin that is not on its net.
+# left after the last round, on an unrouted net, and on a listed pin that is not on its net.
 
 import fnmatch
 import os
@@ -263,49 +264,85 @@ def new_markers(routing, round_number):
     return sorted(found)
 
 
-def unroute_marked(markers):
-    """Takes the wires off the signal nets of the markers and gives each a guide on every signal
-    layer over the box of its pins (plus GUIDE_MARGIN), so that the detailed router may route it
-    anew anywhere near; the incremental global router, given nets whose wires were taken off,
-    wrote them no guides."""
+def marker_box(where):
+    """The box and layer of a marker's 'bbox =' text: (x0, y0) - (x1, y1) on Layer L, in um."""
+    words = where.replace("(", " ").replace(")", " ").replace(",", " ").split()
+    if len(words) != 8 or words[2] != "-" or words[5:7] != ["on", "Layer"]:
+        fail(f"cannot read the marker box '{where}'")
+    try:
+        x0, y0, x1, y1 = (float(words[i]) for i in (0, 1, 3, 4))
+    except ValueError:
+        fail(f"cannot read the marker box '{where}'")
+    layer = db.getTech().findLayer(words[7])
+    if layer is None:
+        fail(f"no layer {words[7]} for the marker box '{where}'")
+    return (int(round(x0 * dbu)), int(round(y0 * dbu)), int(round(x1 * dbu)), int(round(y1 * dbu))), layer
+
+
+def movable(net):
+    """A net that a repair round may route again: a signal net that is not a clock net (clock nets
+    keep their wires, as beside the edits)."""
+    return not net.isSpecial() and net.getSigType() not in ("CLOCK", "POWER", "GROUND")
+
+
+def unroute_marked(markers, routed_before):
+    """For each marker, takes the wires off the net that the last round routed (or, if that is a
+    clock net, off the other net), and blocks the marker's box on its layer, plus MARKER_BLOCK,
+    for the next route: the router does not see the rule against the held shape, so it is kept
+    off the marked spot instead. Each net gets a guide on every signal layer over the box of its
+    pins plus GUIDE_MARGIN (the incremental global router wrote none for nets whose wires were
+    taken off). Returns the nets and the blockages."""
     nets = {}
+    blockages = []
     for kind, sources, where in markers:
+        marked = []
         for source in sources:
             if not source.startswith("net:"):
                 continue
             net = block.findNet(source[4:])
             if net is None:
                 fail(f"a marker names no net {source[4:]}")
-            if net.isSpecial():
-                continue
+            marked.append(net)
+        chosen = [n for n in marked if n.getName() in routed_before and movable(n)]
+        if not chosen:
+            chosen = [n for n in marked if movable(n)]
+        if not chosen:
+            fail(f"the marker {kind} {' '.join(sources)} {where} names no net that may be routed again")
+        for net in chosen:
             nets[net.getName()] = net
-    if not nets:
-        fail("the markers name no signal net to route again")
+        (x0, y0, x1, y1), layer = marker_box(where)
+        blockages.append(odb.dbObstruction.create(block, layer, x0 - MARKER_BLOCK, y0 - MARKER_BLOCK,
+                                                  x1 + MARKER_BLOCK, y1 + MARKER_BLOCK))
     tech = db.getTech()
     layers = [tech.findLayer(name) for name in GUIDE_LAYERS]
     if any(layer is None for layer in layers):
         fail(f"a guide layer of {' '.join(GUIDE_LAYERS)} is missing")
     die = block.getDieArea()
     for net in nets.values():
-        boxes = [iterm.getBBox() for iterm in net.getITerms()] + [bterm.getBBox() for bterm in net.getBTerms()]
-        if not boxes:
+        pins = [iterm.getBBox() for iterm in net.getITerms()] + [bterm.getBBox() for bterm in net.getBTerms()]
+        if not pins:
             fail(f"net {net.getName()} has no pin")
-        x0 = max(die.xMin(), min(b.xMin() for b in boxes) - GUIDE_MARGIN)
-        y0 = max(die.yMin(), min(b.yMin() for b in boxes) - GUIDE_MARGIN)
-        x1 = min(die.xMax(), max(b.xMax() for b in boxes) + GUIDE_MARGIN)
-        y1 = min(die.yMax(), max(b.yMax() for b in boxes) + GUIDE_MARGIN)
+        x0 = max(die.xMin(), min(b.xMin() for b in pins) - GUIDE_MARGIN)
+        y0 = max(die.yMin(), min(b.yMin() for b in pins) - GUIDE_MARGIN)
+        x1 = min(die.xMax(), max(b.xMax() for b in pins) + GUIDE_MARGIN)
+        y1 = min(die.yMax(), max(b.yMax() for b in pins) + GUIDE_MARGIN)
         if net.getWire() is not None:
             odb.dbWire.destroy(net.getWire())
         net.clearGuides()
         # A wire guide names its own layer as its via layer, as the global router writes them.
         for layer in layers:
             odb.dbGuide.create(net, layer, layer, odb.Rect(x0, y0, x1, y1), False)
-    print(f"eco_edit: {len(nets)} nets of the markers given guides over their pins: {' '.join(sorted(nets))}", flush=True)
-    return nets
+    print(f"eco_edit: {len(nets)} nets of the markers given guides over their pins, "
+          f"{len(blockages)} marked spots blocked: {' '.join(sorted(nets))}", flush=True)
+    return nets, blockages
 
 
 GUIDE_LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6", "M7"]
 GUIDE_MARGIN = int(2 * dbu)
+MARKER_BLOCK = int(0.05 * dbu)
+# Rounds of check and route: in run head7, routing both nets of each marker again took the
+# markers from 4 to 3 to 1 over three rounds.
+ROUNDS = 5
 
 
 def write_names(path, names):
@@ -347,7 +384,7 @@ def run_self(settings):
     """This script again in a process of its own, with settings added to the environment."""
     child = dict(os.environ)
     for name in ("ECO_CHECK_NETS", "ECO_CHECK_REPAIR", "ECO_MARKERS_OUT", "ECO_REPAIR_MARKERS",
-                 "ECO_ROUND", "ECO_ROUTED_OUT"):
+                 "ECO_ROUND", "ECO_ROUTED_OUT", "ECO_ROUTED_BEFORE"):
         child.pop(name, None)
     child.update(settings)
     rc = subprocess.run(["openroad", "-python", "-exit", os.path.abspath(__file__)], env=child).returncode
@@ -358,7 +395,7 @@ def run_self(settings):
 
 def settle(database, routed, round_number, database_in=None):
     """Checks the nets routed in round round_number in database, and while markers stand routes
-    their nets again, up to round 3, each check and route in a process of its own. Given
+    their nets again, up to round ROUNDS, each check and route in a process of its own. Given
     database_in, the first route of the marked nets reads it and writes database."""
     source = database_in or database
     while True:
@@ -374,21 +411,23 @@ def settle(database, routed, round_number, database_in=None):
         markers = read_marker_file(markers_file)
         if not markers:
             return
-        if round_number == 3:
-            fail(f"{len(markers)} markers left after three rounds ({markers_file})")
+        if round_number == ROUNDS:
+            fail(f"{len(markers)} markers left after {ROUNDS} rounds ({markers_file})")
         round_number += 1
         routed_file = f"{drc_report}.routed{round_number}"
         if os.path.exists(routed_file):
             os.remove(routed_file)
         run_self({"ECO_IN": source, "ECO_OUT": database, "ECO_REPAIR_MARKERS": markers_file,
-                  "ECO_ROUND": str(round_number), "ECO_ROUTED_OUT": routed_file})
+                  "ECO_ROUND": str(round_number), "ECO_ROUTED_OUT": routed_file,
+                  "ECO_ROUTED_BEFORE": nets_file})
         source = database
         routed = read_names(routed_file)
 
 
-# ECO_REPAIR_MARKERS names a marker file of the check below: the step then takes the wires off
-# the markers' signal nets in ECO_IN, routes them again with every other net held (round
-# ECO_ROUND), and writes ECO_OUT and the routed nets' names to ECO_ROUTED_OUT.
+# ECO_REPAIR_MARKERS names a marker file of the check below, and ECO_ROUTED_BEFORE the nets that
+# the check covered: the step then takes the wires off the markers' nets in ECO_IN, routes them
+# again with every other net held and the marked spots blocked (round ECO_ROUND), and writes
+# ECO_OUT and the routed nets' names to ECO_ROUTED_OUT.
 repair_file = os.environ.get("ECO_REPAIR_MARKERS", "")
 if repair_file:
     round_number = int(env("ECO_ROUND"))
@@ -396,8 +435,10 @@ if repair_file:
     markers = read_marker_file(repair_file)
     if not markers:
         fail(f"{repair_file} holds no marker")
-    routing = unroute_marked(markers)
+    routing, blockages = unroute_marked(markers, set(read_names(env("ECO_ROUTED_BEFORE"))))
     route_nets(routing, round_number)
+    for blockage in blockages:
+        odb.dbObstruction.destroy(blockage)
     design.writeDb(eco_out)
     write_names(routed_out, routing)
     print(f"eco_edit: route {round_number} written to {eco_out}", flush=True)
@@ -430,7 +471,7 @@ if check_file:
         write_markers(markers_file, markers)
         routed_file = f"{drc_report}.routed2"
         run_self({"ECO_IN": eco_in, "ECO_OUT": eco_out, "ECO_REPAIR_MARKERS": markers_file,
-                  "ECO_ROUND": "2", "ECO_ROUTED_OUT": routed_file})
+                  "ECO_ROUND": "2", "ECO_ROUTED_OUT": routed_file, "ECO_ROUTED_BEFORE": check_file})
         settle(eco_out, read_names(routed_file), 2)
         print("eco_edit: check and repair: no marker left", flush=True)
         sys.exit(0)
@@ -632,8 +673,8 @@ tcl("global_route -end_incremental")
 print(f"eco_edit: {len(changes)} cells new or resized; {len(touched)} nets to route again: {' '.join(sorted(touched))}", flush=True)
 
 # Route here (the first use of the router in this process), put the fill back and write the
-# database; then check it, and route each net of a marker again with the other nets held, at
-# most three rounds, each check and route in a process of its own.
+# database; then check it, and route each marker's net again with the other nets held and the
+# marked spot blocked, at most ROUNDS rounds, each check and route in a process of its own.
 route_nets(dict(touched), 1)
 
 tcl("filler_placement {" + " ".join(fill_patterns) + "}")
