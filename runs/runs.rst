@@ -359,6 +359,16 @@ The record of each run that decided something is beside this file.
      - as ``head5``: 4 and 3 corner-spacing markers at the command's routing check and DRC
      - 63,255 synthesized, 79,112 final (4,307 hold buffers)
      - :doc:`head6`
+   * - head7
+     - 685d6ce; every stage from an empty build at 41a3b37 (as ``head2``), ECO of a0b90f4 (the edits' step with its check and repair rounds)
+     - sign-off, after the ECO round
+     - +0.086 after the ECO round
+     - not read
+     - +0.534 at the worst corner after the ECO round
+     - 0 at global route
+     - none at the command's routing check and DRC (the edits' step cleared four corner-spacing markers in three rounds)
+     - 63,255 synthesized, 79,112 final (4,307 hold buffers)
+     - :doc:`head7`
    * - check1, check2
      - 685d6ce; ``head6``'s edited database, the rule check of ``eco_edit.py`` alone and with its repair rounds (e052c9c, 5d4b378)
      - ECO round, outside ``make``

@@ -7,7 +7,7 @@ icicle_dmap,core_area_um2,36161.1
 icicle_dmap,die_area_um2,36988
 icicle_dmap,excepted_endpoints,1611
 icicle_dmap,exceptions,24
-icicle_dmap,hold_slack_ns,0.000557
+icicle_dmap,hold_slack_ns,0.000534
 icicle_dmap,max_delays_ns,11
 icicle_dmap,period_ns,1
 icicle_dmap,power_mw,60.5464
