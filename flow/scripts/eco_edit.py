@@ -285,11 +285,22 @@ def movable(net):
     return not net.isSpecial() and net.getSigType() not in ("CLOCK", "POWER", "GROUND")
 
 
+def near_pins(net, spot):
+    """Whether a pin of net comes within PIN_CLEARANCE of the box spot."""
+    for iterm in net.getITerms():
+        box = iterm.getBBox()
+        if (box.xMin() - PIN_CLEARANCE <= spot[2] and box.xMax() + PIN_CLEARANCE >= spot[0]
+                and box.yMin() - PIN_CLEARANCE <= spot[3] and box.yMax() + PIN_CLEARANCE >= spot[1]):
+            return True
+    return False
+
+
 def unroute_marked(markers, routed_before):
     """For each marker, takes the wires off the net that the last round routed (or, if that is a
-    clock net, off the other net), and blocks the marker's box on its layer, plus MARKER_BLOCK,
-    for the next route: the router does not see the rule against the held shape, so it is kept
-    off the marked spot instead. Each net gets a guide on every signal layer over the box of its
+    clock net or has a pin at the marker, off the other net), and blocks the marker's box on its
+    layer, plus MARKER_BLOCK, for the next route: the router does not see the rule against the
+    held shape, so it is kept off the marked spot instead. If both nets have a pin there, both are
+    routed again, without a block. Each net gets a guide on every signal layer over the box of its
     pins plus GUIDE_MARGIN (the incremental global router wrote none for nets whose wires were
     taken off). Returns the nets and the blockages."""
     nets = {}
@@ -303,16 +314,24 @@ def unroute_marked(markers, routed_before):
             if net is None:
                 fail(f"a marker names no net {source[4:]}")
             marked.append(net)
-        chosen = [n for n in marked if n.getName() in routed_before and movable(n)]
-        if not chosen:
-            chosen = [n for n in marked if movable(n)]
-        if not chosen:
-            fail(f"the marker {kind} {' '.join(sources)} {where} names no net that may be routed again")
-        for net in chosen:
-            nets[net.getName()] = net
         (x0, y0, x1, y1), layer = marker_box(where)
-        blockages.append(odb.dbObstruction.create(block, layer, x0 - MARKER_BLOCK, y0 - MARKER_BLOCK,
-                                                  x1 + MARKER_BLOCK, y1 + MARKER_BLOCK))
+        spot = (x0 - MARKER_BLOCK, y0 - MARKER_BLOCK, x1 + MARKER_BLOCK, y1 + MARKER_BLOCK)
+        candidates = [n for n in marked if n.getName() in routed_before and movable(n)]
+        candidates += [n for n in marked if n not in candidates and movable(n)]
+        if not candidates:
+            fail(f"the marker {kind} {' '.join(sources)} {where} names no net that may be routed again")
+        # A block over the chosen net's own pin would leave it no way in (a short against the
+        # blockage stopped a trial), so the first candidate whose pins keep clear of the spot is
+        # routed with the block. If every candidate has a pin there, they are all routed together
+        # without it: as nets that the router routes, it holds them to the rule between them (one
+        # of them routed alone came back to the same marker five times in a trial).
+        clear = [n for n in candidates if not near_pins(n, spot)]
+        if clear:
+            nets[clear[0].getName()] = clear[0]
+            blockages.append(odb.dbObstruction.create(block, layer, *spot))
+        else:
+            for net in candidates:
+                nets[net.getName()] = net
     tech = db.getTech()
     layers = [tech.findLayer(name) for name in GUIDE_LAYERS]
     if any(layer is None for layer in layers):
@@ -340,6 +359,7 @@ def unroute_marked(markers, routed_before):
 GUIDE_LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6", "M7"]
 GUIDE_MARGIN = int(2 * dbu)
 MARKER_BLOCK = int(0.05 * dbu)
+PIN_CLEARANCE = int(0.1 * dbu)
 # Rounds of check and route: in run head7, routing both nets of each marker again took the
 # markers from 4 to 3 to 1 over three rounds.
 ROUNDS = 5
