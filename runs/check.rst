@@ -1,8 +1,8 @@
 =====================================================================
-check1 to check3 and edit4: a rule check after the edits' route
+check1 to check3, edit4 and edit5: the edits' rule check, clock twins
 =====================================================================
 
-Runs ``check1`` to ``check3`` and ``edit4`` were made outside ``make`` with ``flow/scripts/eco_edit.py`` in scratch folders of their own, on run ``head2``'s final database with the threshold swaps of ``flow/eco_swaps.txt`` up to the leaf swap for hold at FF (its ECO variant's ``6_1_fill.odb`` before the eight output-buffer swaps), and, for the check alone, on run ``head6``'s edited ``6_1_fill.odb``; ``check3`` on a small design (below).
+Runs ``check1`` to ``check3``, ``edit4`` and ``edit5`` were made outside ``make`` with ``flow/scripts/eco_edit.py`` in scratch folders of their own, on run ``head2``'s final database with the threshold swaps of ``flow/eco_swaps.txt`` up to the leaf swap for hold at FF (its ECO variant's ``6_1_fill.odb`` before the eight output-buffer swaps), and, for the check alone, on run ``head6``'s edited ``6_1_fill.odb``; ``check3`` on a small design and ``edit5`` on run ``head7``'s database (below).
 They decided how the edits' step finds the corner-spacing markers that failed sign-off in runs ``head5`` and ``head6`` (``runs/head5.rst``), and tried a list of clock edits against the 50 ps clock transition limit.
 
 The check
@@ -42,8 +42,21 @@ A timing session on ``head6``'s sign-off data (the command's libraries, parasiti
 Legalization moved the ``u_cell_in`` twin from (45, 70) to (30.0, 69.7) um.
 149 nets were routed again (32 cells new or resized, 33 beside them); the detailed router went from 274 violations to 7 (six M3 metal-spacing, one M2 short) by its 20th pass and stood at 6 or 7 through its stubborn-tile passes. It was stopped at pass 46, before it wrote its report, so the violations were not located, and ``edit4`` was not extracted or timed. The list is not in ``flow/eco_edits.txt``.
 
+Clock twins on head7 (edit5)
+============================
+
+``edit5`` was made on run ``head7``'s edited database (the 13 edits, after its repair rounds), with ``eco_edit.py`` of commit ``a0b90f4`` at 6 threads, and extracted and timed by hand as the final report extracts (aged SS libraries, the functional SDC, ``scripts/check_skew.tcl``).
+A scratch script listed every clock net with an input over 50 ps on ``head7``'s final database before the ECO round, and gave each net's driver a twin beside it, a quarter of the way toward the farther half of its loads, which the twin takes over.
+
+* 16 twins (every listed net but the four that the 13 edits answer): the router stood at 10 violations at its 20th pass (limited by ``ECO_DRT_END_ITER``), shorts and metal spacing at the twins of ``u_store``'s output and write-data clocks, lane 3's select clock and ``clk_regs`` under ``clkbuf_3_3_0``, where the new BUFx24 stand among dense wiring (one short against VDD at a load of the write-data twin).
+* The 12 others: the route was clean by its 30th pass; the check found 3 markers, round 2 left 1 (``net30902`` and ``net33680``, M2, at a pin of each), and round 3 stopped on a short between ``net33680`` and the block over its own pin.
+  On a copy of that database, the marked net routed alone without a block came back to the same marker five times; both nets routed together cleared it in one round (commit ``5669d0d``: a spot is blocked only for a net whose pins keep clear of it, otherwise both nets are routed together).
+* Timed on the database of the 12 twins: 35 clock-net inputs over 50 ps (92 in ``head7``), but the clock gates of banks 4, 6 and 7 and of ``u_cancel``, now driving two BUFx24, put their own outputs over 50 ps (77.5 ps at the bank 4 twin's input); the ``clk`` spread rose to 87.9 ps (latest register 526.0 ps, in bank 7, against 80 ps), setup to -2.2 ps and hold at the aged corner to -8.8 ps.
+
+The twins are not committed. A list that keeps the spread needs the next drive strength for the gates that drive a twin, and twins placed where the wiring leaves room for a BUFx24, before the list is timed at every corner.
+
 What follows
 ============
 
-* A whole ``make signoff`` with the check and repair rounds, from run ``head2``'s stages as in run ``head6``.
-* ``edit4`` again with the router's report (``ECO_DRT_END_ITER`` to end it early) to locate its violations, then the edits that cause them placed anew, before the list is extracted, timed and committed.
+* The whole ``make signoff`` with the check and repair rounds was made as runs ``head7`` and ``head8`` (``runs/head7.rst``).
+* Clock twins as in ``edit5``, with the gates that drive a twin one drive stronger and the twins placed where the wiring leaves room, timed at every corner before the list is committed.

@@ -369,6 +369,16 @@ The record of each run that decided something is beside this file.
      - none at the command's routing check and DRC (the edits' step cleared four corner-spacing markers in three rounds)
      - 63,255 synthesized, 79,112 final (4,307 hold buffers)
      - :doc:`head7`
+   * - edit5
+     - 685d6ce; ``head7``'s edited database, 16 and then 12 clock twins (``eco_edit.py`` at a0b90f4)
+     - ECO round, outside ``make``, extracted and timed by hand
+     - -2.2 (12 twins)
+     - not read
+     - -8.8 at the aged corner (12 twins)
+     - not run
+     - 16 twins: 10 router violations at pass 20; 12 twins: clean route, repair stopped on a block over a pin
+     - 12 or 16 cells new
+     - :doc:`check`
    * - check1, check2
      - 685d6ce; ``head6``'s edited database, the rule check of ``eco_edit.py`` alone and with its repair rounds (e052c9c, 5d4b378)
      - ECO round, outside ``make``
