@@ -359,6 +359,16 @@ The record of each run that decided something is beside this file.
      - as ``head5``: 4 and 3 corner-spacing markers at the command's routing check and DRC
      - 63,255 synthesized, 79,112 final (4,307 hold buffers)
      - :doc:`head6`
+   * - head8
+     - 685d6ce; ``head7``'s stages, ECO of 5669d0d (repair rounds aware of pins)
+     - sign-off, after the ECO round
+     - +0.086 after the ECO round
+     - not read
+     - +0.458 at the worst corner after the ECO round
+     - 0 at global route
+     - none at the command's routing check and DRC (four markers cleared in three rounds)
+     - 63,255 synthesized, 79,112 final (4,307 hold buffers)
+     - :doc:`head8`
    * - head7
      - 685d6ce; every stage from an empty build at 41a3b37 (as ``head2``), ECO of a0b90f4 (the edits' step with its check and repair rounds)
      - sign-off, after the ECO round

@@ -7,11 +7,11 @@ icicle_dmap,core_area_um2,36161.1
 icicle_dmap,die_area_um2,36988
 icicle_dmap,excepted_endpoints,1611
 icicle_dmap,exceptions,24
-icicle_dmap,hold_slack_ns,0.000534
+icicle_dmap,hold_slack_ns,0.000458
 icicle_dmap,max_delays_ns,11
 icicle_dmap,period_ns,1
-icicle_dmap,power_mw,60.5464
+icicle_dmap,power_mw,60.5465
 icicle_dmap,setup_slack_ns,8.6e-05
 icicle_dmap,synth_cells,63247
 icicle_dmap,timed_endpoints,44660
-icicle_dmap,wire_length_um,443496
+icicle_dmap,wire_length_um,443497

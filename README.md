@@ -11,12 +11,14 @@ The picture is run `head7` after detailed routing and the ECO round, metal layer
 ## Status
 
 The design is not signed off.
-The latest whole run, `head7` (`runs/head7.rst`), is `make signoff` from an empty build folder on a new machine at commit `41a3b37`, with the ECO round made at commit `a0b90f4` (its edits' step changed while the earlier stages ran; no earlier stage input changed): every stage up to the final report gave run `head2`'s figures (RTL at `685d6ce`), and the ECO round made the 46 threshold swaps of `flow/eco_swaps.txt` and the 13 edits of `flow/eco_edits.txt` (a root buffer at the `clk` port, clock twins and repeaters, larger and moved data drivers), whose nets were routed again.
-The edits' step now checks the routed nets' area with the detailed router's rule check, by tiles, each check in a process of its own, and routes each marker's net again with the marked spot blocked: it found run `head6`'s four corner-spacing markers and cleared them in three rounds.
-After the `routing` and `drc` rows came out of `signoff/pending` (commit `5d78569`), the sign-off command ran whole again on the same databases with `--record` (`head7r`): SIGNOFF OPEN, 26 checks pass and electrical is open with its row in `signoff/pending`.
+The latest whole runs are `head7` (`runs/head7.rst`) and `head8` (`runs/head8.rst`).
+`head7` is `make signoff` from an empty build folder on a new machine at commit `41a3b37`: every stage up to the final report gave run `head2`'s figures (RTL at `685d6ce`), and the ECO round made the 46 threshold swaps of `flow/eco_swaps.txt` and the 13 edits of `flow/eco_edits.txt` (a root buffer at the `clk` port, clock twins and repeaters, larger and moved data drivers), whose nets were routed again.
+`head8` is `make signoff` at commit `5669d0d` in the same clone: the earlier stages kept `head7`'s stamps, and the ECO round and the whole sign-off run were made again with the edits' step as committed.
+The step checks the routed nets' area with the detailed router's rule check, by tiles, each check in a process of its own, and routes each marker's net again with the marked spot blocked (both nets together where each has a pin there): it found run `head6`'s four corner-spacing markers and cleared them in three rounds.
+The sign-off verdict of `head8` (recorded with `--record`) is SIGNOFF OPEN: 26 checks pass, routing and DRC among them, and electrical is open with its row in `signoff/pending`.
 The ECO round cleared every pin of the design's own over the 80 ps slew limit (15 long-net pins and the `clk` port's net in run `head4`, eight output buffers in the shift mode in run `head5`); what is left is input-port nets, set by the limits' port model.
 Three own targets stay open: the transition inside the clock tree, the trunk share on M5 to M7, and the instance count; the clock spread passes by 0.2 ps.
-Figures are from run `head7` unless a row names another run, and the tool's lines are in `runs/head7_signoff.txt`.
+Figures are from run `head8` unless a row names another run, and the tool's lines are in `runs/head8_signoff.txt`.
 
 | target | specification | measured | source |
 |---|---|---|---|
@@ -26,7 +28,7 @@ Figures are from run `head7` unless a row names another run, and the tool's line
 | bench, coverage, mutants | pass | pass (lines 100%, branches 465 of 466; two mutant survivors listed in the specification) | whole sign-off run; CI |
 | setup at aged SS, 1.0 GHz | 0 | +0.086 ps after the ECO round (-38.7 ps before it, flow's reading in run `head2`) | whole sign-off run |
 | shift mode at 100 MHz, setup | 0 | +283.6 ps | whole sign-off run |
-| hold, every corner and mode | 0 | +0.534 ps at the worst corner and mode (`runs/signoff.csv`; in run `head6` the worst was FF, with +0.64 ps at TT and +2.45 ps at the aged corner) | whole sign-off run |
+| hold, every corner and mode | 0 | +0.458 ps at the worst corner and mode (`runs/signoff.csv`; in run `head6` the worst was FF, with +0.64 ps at TT and +2.45 ps at the aged corner) | whole sign-off run |
 | slew | at most 80 ps | 130 pins over at aged SS in func, all on the APB and scan input ports and their nets, which the limits' port model (BUFx2 into 10 fF) puts over 80 ps; none at TT and FF; 406 at aged SS in shift, all on input-port nets under the model that the limits give every input there (422 in run `head5`, 16 of them on eight output buffers) (open) | whole sign-off run |
 | clock slew at register and SRAM clock pins | at most 50 ps | pass (worst 40.1 ps at TT in the command, 43.8 ps at the aged corner in `scripts/check_skew.tcl`) | whole sign-off run |
 | clock slew at every input pin on a clock net | at most 50 ps | 92 of 12,731 pins over at the aged corner, worst 77.3 ps (open; 107 in run `head4`) | `scripts/check_skew.tcl` with the final SPEF |
@@ -37,7 +39,7 @@ Figures are from run `head7` unless a row names another run, and the tool's line
 | SRAM hold buffers (design review R8) | about 5,500 planned | 5 | `scripts/check_final.tcl` |
 | SLVT share of instances | at most 25% | 8.9% | `scripts/check_final.tcl` |
 | utilization at floorplan, aspect ratio | 56%, at most 1.3 | 56.0%, 1.09 | `scripts/check_floorplan.tcl` |
-| detailed route | no violation | pass: the router's count 0 (443,510 um, and the ECO round's routes) and the command's routing check | whole sign-off run |
+| detailed route | no violation | pass: the router's count 0 (443,510 um, and the ECO round's routes; 443,497 um in the command's reading) and the command's routing check | whole sign-off run |
 | DRC, LVS, antennas | clean | DRC pass on 80 of 399 windows as the command draws them; LVS clean; antennas not judged, since the command finds no antenna rules in the kit | whole sign-off run |
 | IR drop, bumps on a 50 um grid, SRAMs at 2 mW | at most 3% | VSS 2.96% (20.7 mV), at 60.55 mW | whole sign-off run |
 | scan chains | 17 by location, flush passes | 16 `clk` chains and one `pclk` chain; flush passes on the final netlist | `flow/scripts/scan_stitch.tcl`, `make scan-flush` |
@@ -47,7 +49,7 @@ Figures are from run `head7` unless a row names another run, and the tool's line
 Open items stand in `signoff/pending`, each with its figure.
 The APB and scan ports of the slew item come from a limit that misstates the requirement: with the limits' driver and load the slew at those ports exceeds 80 ps before any wire or cell of the block, so that part of the item cannot close in the block.
 The slew at inner pins of the clock tree is measured by the project: the command holds register and SRAM clock pins to 50 ps, but with propagated clocks the timer holds the tree's inner pins to the 80 ps data limit only.
-Closing it takes a new tree and a full run, or more twins on the 16-input tree nets with their hold and spread tried first; the tree-stage trials so far are in `runs/tree.rst`, and none is merged.
+Closing it takes a new tree and a full run, or more twins on the 16-input tree nets with their hold and spread tried first; the tree-stage trials so far are in `runs/tree.rst`, and none is merged. Twelve twins on run `head7`'s database took the count from 92 to 35, but put the gates that drive them over 50 ps, the spread at 87.9 ps, setup at -2.2 ps and hold at -8.8 ps at the aged corner (`runs/check.rst`, `edit5`); they are not committed.
 
 ### ECO after routing
 
@@ -55,7 +57,7 @@ The ECO round swaps threshold flavours on the routed database, which needs no ne
 The resizer chooses swaps for setup; then the round makes the swaps listed in `flow/eco_swaps.txt`, chosen on the sign-off timing of runs `head2` to `head5` for hold misses, the port skew, the clock spread and slew misses (`runs/head3.rst`, `runs/head4.rst`, `runs/head5.rst`).
 Then it makes the edits listed in `flow/eco_edits.txt` with `flow/scripts/eco_edit.py`: new buffers on a net (a root buffer beside the `clk` pin, repeaters on long clock nets), twins of a buffer that take over part of its loads, moved cells and larger drivers (`runs/edit.rst`).
 Only the new, moved and resized cells are legalized, and the nets on them, the nets that gave up pins and the signal nets of the cells beside them are routed again while every other net is held as a special net with its shapes as special wires, so the detailed router routes those nets alone (10 to 17 minutes on the full design, against a whole-die pass at a first route's pace without the hold).
-The router does not hold the new wires to the corner-spacing rule against held shapes (runs `head5` and `head6` left four such markers), so the step then runs the detailed router's rule check over the routed nets' area by 20 um tiles, and routes the net of each marker between a routed net and another again with the marked spot blocked, for at most five rounds; it stops on a marker left after them. Each check and each later route runs as the script again in a process of its own, since the router keeps the design it loaded first for the rest of a process (`runs/check.rst`).
+The router does not hold the new wires to the corner-spacing rule against held shapes (runs `head5` and `head6` left four such markers), so the step then runs the detailed router's rule check over the routed nets' area by 20 um tiles, and routes the net of each marker between a routed net and another again with the marked spot blocked (both nets together, unblocked, where each has a pin there), for at most five rounds; it stops on a marker left after them. Each check and each later route runs as the script again in a process of its own, since the router keeps the design it loaded first for the rest of a process (`runs/check.rst`).
 Both lists name instances, nets and masters of one database, and the round stops when a name is missing or a master differs, so a change to any earlier stage needs the lists emptied or chosen again.
 With `ECO_ROUTE=1` it goes on with `flow/scripts/eco_route.tcl`: slew repair, upsizing and hold repair with the LVT delay cells, legalizing only the changed cells and routing their nets and their neighbours' nets again.
 On a small routed example block of the flow it worked (a 40 ps hold margin gave 19 hold buffers and +41.1 ps of extracted hold, detailed route clean; a 12 ps slew limit stopped its slew repair with a segmentation fault).
