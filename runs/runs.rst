@@ -369,6 +369,26 @@ The record of each run that decided something is beside this file.
      - none at the command's routing check and DRC (four markers cleared in three rounds)
      - 63,255 synthesized, 79,112 final (4,307 hold buffers)
      - :doc:`head8`
+   * - head9a
+     - 685d6ce; ``make signoff`` at d43bd6e from an empty build on a new machine, stopped after the final stage
+     - final report
+     - as ``head7``
+     - as ``head7``
+     - not read
+     - 0 at global route
+     - router's count 0 (443,510 um, as ``head7``)
+     - as ``head7``
+     - :doc:`head9`
+   * - head9b, head9c
+     - 685d6ce; ``head9a``'s stages, ECO with 122 clock-load resizes (with a twin and a repeater in ``head9b``)
+     - ECO round, detailed route of the edited nets
+     - not read
+     - not read
+     - not read
+     - not run
+     - router stood at 6 to 9 (``head9b``) and 4 (``head9c``) violations for ten and more passes; stopped
+     - 107 to 12 clock-net inputs over 50 ps in the what-if before routing
+     - :doc:`head9`
    * - head7
      - 685d6ce; every stage from an empty build at 41a3b37 (as ``head2``), ECO of a0b90f4 (the edits' step with its check and repair rounds)
      - sign-off, after the ECO round
