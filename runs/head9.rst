@@ -3,7 +3,7 @@ head9: the whole flow on a new machine, and clock-load resizes in the ECO round
 ===============================================================================
 
 Run ``head9`` is ``make FLOW_VARIANT=head9 signoff`` in a fresh clone at commit ``d43bd6e``, with ``build/`` an empty folder on a new machine, so every stage from synthesis on was made again.
-It was stopped once the final stage's stamp stood (``head9a``), and the ECO round was then made twice in the same clone with a longer list of edits (``head9b``, ``head9c``, on a trial branch).
+It was stopped once the final stage's stamp stood (``head9a``), and the ECO round was then made three times in the same clone with a longer list of edits (``head9b`` to ``head9d``, on a trial branch).
 It decided that a new machine gives run ``head2``'s stages again, and that the ECO step's router does not clear the last few violations of the clock-load resizes below, with or without new BUFx24 among them.
 Nothing of it is in ``flow/eco_edits.txt``: no sign-off run was made on an edited database, so the README's figures stay those of run ``head8``.
 
@@ -54,10 +54,19 @@ The ECO round with the resizes alone (head9c)
 The router went 1,024, 108, 82, 28, 21, 21 and then stood at 4 violations from its 6th to its 16th pass; it was stopped there, before it wrote its report.
 So the stubborn violations come with the resizes too, not only with a new BUFx24.
 
-RESULT_HEAD9D
+``head9d`` made the same ECO round again with ``ECO_DRT_END_ITER=8``, so that the router wrote its report: the same counts to 4 at its 6th pass, and the step stopped on them as it should.
+
+.. code-block:: text
+
+   violation type: Metal Spacing  nets clknet_0_u_store.out_clk, net29573                        M2 (39.27, 99.45)
+   violation type: Metal Spacing  nets clknet_0_u_store.out_clk, u_store.g_bank\[0\].u_bank.wd\[107\] M3 (40.90, 97.81)
+   violation type: Metal Spacing  nets clknet_0_u_store.out_clk, _037901_                        M3 (47.61, 100.00)
+   violation type: Short          nets clknet_leaf_10_u_tables.g_build\[1\].build_clk, net31005   M2 (164.55, 156.64)
+
+Three of the four are on ``clknet_0_u_store.out_clk``, a net of the trunk (its loads are all buffers), routed again because loads of it were resized, against signal wires that the step holds; the fourth is at the output pin of the resized ``clkbuf_leaf_10_u_tables.g_build[1].build_clk``.
 
 What follows
 ============
 
-* The whole sign-off run on an edited database, before the list goes into ``flow/eco_edits.txt``; the run takes about twice as long on this machine as on that of ``head8``.
+* The list without the resizes that put a net of the trunk back into the route (loads of ``clknet_0_u_store.out_clk``) and without ``clkbuf_leaf_10_u_tables.g_build[1].build_clk``, or those nets routed with their neighbours free to move, then the whole sign-off run on the edited database before the list goes into ``flow/eco_edits.txt`` (about twice as long on this machine as on that of ``head8``).
 * The four inputs that the resizes leave on the two nets under ``clkbuf_3_5_0`` need another answer than a BUFx24 beside them; a smaller twin, or one placed where the wiring leaves room, is next.

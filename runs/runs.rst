@@ -379,14 +379,14 @@ The record of each run that decided something is beside this file.
      - router's count 0 (443,510 um, as ``head7``)
      - as ``head7``
      - :doc:`head9`
-   * - head9b, head9c
+   * - head9b to head9d
      - 685d6ce; ``head9a``'s stages, ECO with 122 clock-load resizes (with a twin and a repeater in ``head9b``)
      - ECO round, detailed route of the edited nets
      - not read
      - not read
      - not read
      - not run
-     - router stood at 6 to 9 (``head9b``) and 4 (``head9c``) violations for ten and more passes; stopped
+     - router stood at 6 to 9 (``head9b``) and 4 (``head9c``, ``head9d``) violations for ten and more passes; three of the four on a trunk net whose loads were resized
      - 107 to 12 clock-net inputs over 50 ps in the what-if before routing
      - :doc:`head9`
    * - head7
