@@ -462,7 +462,7 @@ After the resizer's swaps the round makes those listed in ``flow/eco_swaps.txt``
 The list holds for the database it was chosen on, and the round stops when a listed instance is missing or has another master.
 Then the round makes the edits listed in ``flow/eco_edits.txt`` with ``flow/scripts/eco_edit.py``: a new buffer on a net that takes over some of its input pins (a root buffer beside a clock port, a repeater on a long clock net), a twin of a buffer that shares its input and takes over some of its loads, a cell placed anew, or a larger drive of the same function.
 It legalizes the new, moved and resized cells with every other cell locked, and routes again the nets on them, each net that gave up pins and the signal nets of the cells beside them. Every other net is held during that route as a special net with its shapes as special wires, its own wire parked and given back afterwards, so the detailed router routes the changed nets alone (10 to 17 minutes on the full design, runs ``edit3`` and ``head5``) and cannot move a held wire; the step stops on any violation or unrouted net.
-The router does not hold new wires to the corner-spacing rule against the held shapes, which it takes for a supply net's: run ``head5`` left four such markers, which the sign-off command's routing check and DRC find. The step needs a rule check of the routed area after the route, by tiles, with each marked pair routed again; it does not have one yet. Like the swap list, the edit list names one database's instances and nets.
+The router does not hold new wires to the corner-spacing rule against the held shapes, which it takes for a supply net's: run ``head5`` left four such markers, which the sign-off command's routing check and DRC find. The step therefore runs the detailed router's rule check over the routed nets' area by tiles after the route, and routes the net of each marker between a routed net and another again with the marked spot blocked (both nets together and unblocked where each has a pin there), for at most five rounds, stopping on a marker left after them (runs ``head7`` and ``head8``). Like the swap list, the edit list names one database's instances and nets.
 With ``ECO_ROUTE=1`` the round goes on with ``flow/scripts/eco_route.tcl``: slew repair, upsizing to 2 ps of setup and hold repair to 8 ps with the LVT delay cells, then only the new and resized cells are legalized, and the nets on them and on the cells beside them are routed again by the incremental global router and the detailed router. It is off by default: on the full design its detailed router went over the whole die again at the pace of a first route (run ``head2``), so misses left after routing are repaired by swaps and listed edits.
 ``make signoff`` signs off the ECO round's database.
 

@@ -389,6 +389,46 @@ The record of each run that decided something is beside this file.
      - router stood at 6 to 9 (``head9b``) and 4 (``head9c``, ``head9d``) violations for ten and more passes; three of the four on a trunk net whose loads were resized
      - 107 to 12 clock-net inputs over 50 ps in the what-if before routing
      - :doc:`head9`
+   * - head9e
+     - 685d6ce; ``head9a``'s stages, ECO with the 122 resizes, the route's own violations to the repair rounds
+     - ECO round, first repair round
+     - not read
+     - not read
+     - not read
+     - not run
+     - route 4 violations, check 64 markers; the step's main process was stopped by the out-of-memory killer while a second ECO ran beside it
+     - as ``head9b``
+     - :doc:`head9`
+   * - head9f
+     - 685d6ce; as ``head9e``, the step alone outside the make, 116 resizes (none on ``clknet_0_u_store.out_clk``'s loads and ``clkbuf_leaf_10_u_tables.g_build[1].build_clk``)
+     - ECO round, five repair rounds
+     - not read
+     - not read
+     - not read
+     - not run
+     - route clean; markers 52, 23, 12, 13, 10: the step stopped on 10 markers after five rounds
+     - 116 resizes
+     - :doc:`head9`
+   * - head9g
+     - 685d6ce; ``head9a``'s stages, ECO with the 122 resizes and repeated markers' nets routed together (eight rounds)
+     - ECO round
+     - not read
+     - not read
+     - not read
+     - not run
+     - markers 67, 24, 9, 5, 4, 2, 1, 0 in eight rounds; its results were removed when the make made the round again for the script's new hash
+     - 122 resizes
+     - :doc:`head9`
+   * - head9h
+     - 685d6ce; ``head9a``'s stages, ECO of branch ``clock-resizes`` at 433243d (122 resizes, eight repair rounds)
+     - sign-off, after the ECO round
+     - +1.752 after the ECO round
+     - not read
+     - -3.1 at FF on two scan inputs in ``u_tables`` (FAIL)
+     - 0 at global route
+     - markers 67 to 0 in eight rounds; none at the command's routing check and DRC
+     - 79,112 final; clock-tree inputs over 50 ps 92 to 11
+     - :doc:`head9`
    * - head7
      - 685d6ce; every stage from an empty build at 41a3b37 (as ``head2``), ECO of a0b90f4 (the edits' step with its check and repair rounds)
      - sign-off, after the ECO round
@@ -401,7 +441,7 @@ The record of each run that decided something is beside this file.
      - :doc:`head7`
    * - edit5
      - 685d6ce; ``head7``'s edited database, 16 and then 12 clock twins (``eco_edit.py`` at a0b90f4)
-     - ECO round, outside ``make``, extracted and timed by hand
+     - ECO round, outside ``make``, extracted and timed outside the flow
      - -2.2 (12 twins)
      - not read
      - -8.8 at the aged corner (12 twins)

@@ -18,7 +18,7 @@ The step checks the routed nets' area with the detailed router's rule check, by 
 The sign-off verdict of `head8` (recorded with `--record`) is SIGNOFF OPEN: 26 checks pass, routing and DRC among them, and electrical is open with its row in `signoff/pending`.
 The ECO round cleared every pin of the design's own over the 80 ps slew limit (15 long-net pins and the `clk` port's net in run `head4`, eight output buffers in the shift mode in run `head5`); what is left is input-port nets, set by the limits' port model.
 Three own targets stay open: the transition inside the clock tree, the trunk share on M5 to M7, and the instance count; the clock spread passes by 0.2 ps.
-Run `head9` (`runs/head9.rst`) made every stage again from an empty build on a new machine at commit `d43bd6e` and gave `head7`'s stages (detailed route 443,510 um) at about half the pace (detailed route 2 h 9 min); it was stopped after the final stage to try clock-load resizes in the ECO round, whose detailed route did not converge (below), so no sign-off run was made on it.
+Run `head9` (`runs/head9.rst`) made every stage again from an empty build on a new machine at commit `d43bd6e` and gave `head7`'s stages (detailed route 443,510 um) at about half the pace (detailed route 2 h 9 min); it was stopped after the final stage to try clock-load resizes in the ECO round (below); the sign-off run with them (`head9h`) is on the branch `clock-resizes`, not on the main line.
 Figures are from run `head8` unless a row names another run, and the tool's lines are in `runs/head8_signoff.txt`.
 
 | target | specification | measured | source |
@@ -51,7 +51,7 @@ Open items stand in `signoff/pending`, each with its figure.
 The APB and scan ports of the slew item come from a limit that misstates the requirement: with the limits' driver and load the slew at those ports exceeds 80 ps before any wire or cell of the block, so that part of the item cannot close in the block.
 The slew at inner pins of the clock tree is measured by the project: the command holds register and SRAM clock pins to 50 ps, but with propagated clocks the timer holds the tree's inner pins to the 80 ps data limit only.
 Closing it takes a new tree and a full run, or more twins on the 16-input tree nets with their hold and spread tried first; the tree-stage trials so far are in `runs/tree.rst`, and none is merged. Twelve twins on run `head7`'s database took the count from 92 to 35, but put the gates that drive them over 50 ps, the spread at 87.9 ps, setup at -2.2 ps and hold at -8.8 ps at the aged corner (`runs/check.rst`, `edit5`); they are not committed.
-Smaller loads on the slow nets answer most of it without new cells: `scripts/clock_whatif.tcl` times resizes on a routed database with its extracted wires, and 122 BUFx24 loads made BUFx12_ASAP7_75t_SL took the count from 107 to 12 before the ECO round's routing on run `head9`'s final database (eight of the 12 on nets that the committed edits split), with the spread, hold at FF and the worst setup no worse. In the ECO round the detailed router stood at 4 violations (6 to 9 with a twin and a repeater added) through ten and more passes, and the list is not committed (`runs/head9.rst`).
+Smaller loads on the slow nets answer most of it without new cells: `scripts/clock_whatif.tcl` times resizes on a routed database with its extracted wires, and 122 BUFx24 loads made BUFx12_ASAP7_75t_SL took the count from 107 to 12 before the ECO round's routing on run `head9`'s final database (eight of the 12 on nets that the committed edits split), with the spread, hold at FF and the worst setup no worse. In the ECO round the detailed router first stood at 4 violations (6 to 9 with a twin and a repeater added) through ten and more passes. With two new rules in the edits' step (the router's own violations go to the repair rounds, and a marker on a net marked the round before has its nets routed again together, clock nets too, for up to eight rounds) the round routed the list clean in eight rounds (run `head9h`, branch `clock-resizes` at `433243d`): 11 clock-net inputs over 50 ps (worst 71.0 ps), spread 79.8 ps, routing and DRC passing at the command, but two scan inputs in `u_tables` missed hold at FF by 3.1 ps, so the command's verdict was FAIL on slack and the branch is not merged (`runs/head9.rst`).
 
 ### ECO after routing
 
