@@ -157,7 +157,7 @@ A picture of ``head9g``'s routed database (the same rounds as ``head9h``) is ``r
 What follows
 ============
 
-* The two hold misses of ``head9h`` at FF (``u_tables.tbl_b[128]`` to ``tbl_b[64]``, -3.1 ps, and ``tbl_c[132]`` to ``tbl_c[2]``, -0.06 ps (the 3.174 ps in all less the worst), both to a scan input): in the command's report both launch from ``clkbuf_leaf_0_u_tables.active_clk``, which the list made a BUFx12_ASAP7_75t_SL (29.1 ps from ``clktwin_u_tables``, launch clock at 251.4 ps), and both capture on leaves that kept their BUFx24 (``clkbuf_leaf_1``, capture clock at 298.7 ps, and ``clkbuf_leaf_65``, whose output reads 295.7 ps). That resize left out, or a hold cell on the two scan inputs' wires, timed at FF with ``scripts/clock_whatif.tcl`` (``WI_REPORT_TO``) on the branch's database, then the round again and the whole sign-off run before the branch is merged.
+* The two hold misses of ``head9h`` at FF (``u_tables.tbl_b[128]`` to ``tbl_b[64]``, -3.1 ps, and ``tbl_c[132]`` to ``tbl_c[2]``, -0.06 ps (the 3.174 ps in all less the worst), both to a scan input): in the command's report both launch from ``clkbuf_leaf_0_u_tables.active_clk``, which the list made a BUFx12_ASAP7_75t_SL (29.1 ps from ``clktwin_u_tables``, launch clock at 251.4 ps), and both capture on leaves that kept their BUFx24 (``clkbuf_leaf_1``, capture clock at 298.7 ps, and ``clkbuf_leaf_65``, whose output reads 295.7 ps). ``scripts/clock_whatif.tcl`` at FF on ``head9h``'s final database and SPEF reads the same -3.114 ps; with that resize undone (``WI_EDITS`` one line, ``clkbuf_leaf_0_u_tables.active_clk`` back to BUFx24_ASAP7_75t_L, timed on the same wires without routing) it reads -0.260 ps, still at ``tbl_b[64]``'s scan input, with the next endpoint at +2.16 ps. That path needs more than the undone resize (a hold cell on the scan input's wire, or a later capture leaf), timed the same way; then the round again and the whole sign-off run before the branch is merged.
 * The 11 inputs left: two on bank 6's capture-clock root and its twin, the rest on nets that the list's twins and repeaters split or at the ``clk`` root, and five leaves of 50.3 to 51.0 ps.
 * The trunk share fell to 93.6% with the clock nets routed again; the ECO step may give trunk nets a lowest layer of M5 where their pins allow it.
 * One ECO round at a time: the step's main process holds 17.9 GB while a repair round takes up to 19 GB more.
