@@ -79,7 +79,7 @@ bits    field
 
 For example, with D = 4, N = 8, the same configuration and cells offered back to back, the gaps between accepted cells are 3, 1 and 1 cycles for cells 1 to 3 of each block, 3 from a block's last cell to the next first cell, and 3 from a last cell to an orphan.
 A new configuration is loaded into the set that the running block does not use, and only once no pair of that set is still in flight, so the last pairs of the previous block keep their settings.
-Cells that belong to no block, such as those that follow an early end of a block or a core reset until the next ``first``, are accepted without waiting for any pair, dropped and counted as ORPHAN_ERR.
+Cells that belong to no block, such as those that follow an early end of a block or a core reset until the next ``first``, are held only for the reasons above, and are dropped and counted as ORPHAN_ERR.
 
 LLR output
 ==========
@@ -146,7 +146,8 @@ bit name       meaning
 === ========== ===========================================================================================
 
 Each error event sets its STATUS bit at a single rising edge of ``pclk``, and a write of 1 to the bit at that same edge leaves it set.
-With ``pclk`` at 10 ns and ``clk`` at 1 ns, the bit is set within 5 ``pclk`` cycles of the acceptance of the cell that caused the event, counting a synchronizer stage that resolves a cycle late, unless an event of the same kind is already on its way, with which it merges.
+With ``pclk`` at 10 ns and ``clk`` at 1 ns, the bit is set within 5 ``pclk`` cycles of the acceptance of the cell that caused the event, counting a synchronizer stage that resolves a cycle late.
+An event that arrives while a request of its kind is open waits, together with any others of its kind, and sets the bit again once that request has returned to idle, within 13 ``pclk`` cycles of its acceptance, counting late synchronizer stages, so software may see the bit set again after a clear for an event that came just before the clear.
 
 Configuration transfer
 ======================

@@ -273,7 +273,7 @@ A block's first cell takes the newest configuration whose handshake has complete
 Every configuration that completes a handshake is loaded into the other set at the next first cell, equal values too, once no pair of that set is in flight, and the cell input waits for that meanwhile (see Cell input in :doc:`interface`).
 Every pair job carries its set index and its block's noise exponent through every unit, so a block never sees a mixed configuration and the last pairs of a block keep their set while the next block starts.
 
-For example, block A runs on set 0 and a new configuration is loaded into set 1 for block B, whose first cell follows A's last cell at once.
+For example, block A runs on set 0 and a new configuration is loaded into set 1 for block B, whose first cell follows right behind A's last cell, three cycles after it.
 A third configuration that arrives while B runs holds ``cell_ready`` low until A's last pair has left the LLR unit, and is then loaded into set 0 at the first cell of block C.
 For example, with block A at 16-QAM, D = 6 and N = 12, block B at D = 3 and N = 8 right behind it, B's values committed during A and a third commit reaching the core just before B's first cell, B's cell 1 goes in 196 cycles after B's first cell with four lanes (154 with six), once A's last pair has left.
 
@@ -302,7 +302,7 @@ lane pipeline, merge tree, running minimum, LLR scaling, output 12
 spare                                                           3
 =============================================================== ======
 
-``cell_ready`` is held low while accepting a cell would make one of its pairs miss the bound, while the older halves of its pairs are not yet prepared, while the LLR output buffer could not take its pairs, and after a core reset until the configuration reload has been acknowledged.
+``cell_ready`` is held low for the two cycles after a first cell or a cell that completes a pair is accepted (three when that first cell takes a new configuration), while accepting a cell would make one of its pairs miss the bound, while the older halves of its pairs are not yet prepared, while the LLR output buffer could not take its pairs, while a configuration that has arrived in the core waits for the pairs of the other set to leave, and after a core reset until the configuration reload has been acknowledged.
 The ingest counts the search cycles committed but not yet finished, and accepts a cell only when that count is at most the fixed preprocessing latency, so each pair's search starts as soon as its tables are ready.
 
 Units
