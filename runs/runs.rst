@@ -449,6 +449,16 @@ The record of each run that decided something is beside this file.
      - 0 after detailed route (459,542 um); two markers cleared in the ECO round; the command's routing and DRC pass
      - 82,411 final; leaf clock wire above M4 7.7 um; clk spread 114.4 ps
      - :doc:`head11`
+   * - head12
+     - 9bd8f03; ``head11``'s stages, second ECO round of 63934ec (swaps near the limit, slew drivers, repeaters, one delay cell)
+     - sign-off, after the ECO round
+     - +7.6 (func); shift +318.6
+     - not read
+     - +3.1 at FF, +24.2 at the aged corner
+     - 0 at global route
+     - no marker after three repair rounds of the edits' step (two earlier lists stopped with 3 and 1 left); the command's routing and DRC pass
+     - 82,419 final (4,616 hold buffers); SLVT 10.5%; leaf clock wire above M4 6.2 um; clk spread 108.3 ps
+     - :doc:`head12`
    * - head7
      - 685d6ce; every stage from an empty build at 41a3b37 (as ``head2``), ECO of a0b90f4 (the edits' step with its check and repair rounds)
      - sign-off, after the ECO round
