@@ -76,3 +76,15 @@ Every pin over the slew limit lies on a port net (65 input ports and 65 buffer i
 The figures written to ``runs/signoff.csv`` come from this run.
 
 What stays open: the clk spread (108.3 ps), the 123 clock-net inputs over 50 ps, the trunk share (93.5%), the 6.2 um of leaf wire above M4 and the instance count, each in ``signoff/pending``.
+
+What-if of the clock-net inputs
+===============================
+
+``scripts/clock_whatif.tcl`` with ``WI_GREEDY=1`` on this database and its sign-off SPEF (aged corner) chose 137 resizes of clock buffers (BUFx24 to BUFx12 in SLVT where that sharpens their inputs, ICGx5 for gates):
+
+.. code-block:: text
+
+   before   123 clock-net inputs over 50 ps, worst 79.5 ps; clk spread 108.3 ps; setup +7.6 ps, hold (aged) +24.2 ps
+   after     14 over 50 ps, worst 61.7 ps at clkbuf_0_clk/A; clk spread 107.9 ps; setup -2.4 ps, hold (aged) +19.6 ps
+
+The resizes would cost setup and need the clock nets on them routed again, so they were not made; the FF hold of that set was not timed.
