@@ -165,14 +165,18 @@ flow-checks: place
 
 SIGNOFF_CORES ?= 6
 
-.PHONY: ci bench mutants image
+.PHONY: ci bench mutants unit image
 bench: libs
 	signoff run signoff/icicle_dmap.toml --only lock,design,bench,coverage -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/bench
 
 mutants: libs
 	signoff run signoff/icicle_dmap.toml --only mutants -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/mutants
 
-ci: bench mutants
+# Unit benches of the ingest and the cell store, which check each store write's slot
+unit:
+	BUILD_DIR=$(BUILD)/unit_cell_in bash tb/unit/run_cell_in.sh
+
+ci: bench mutants unit
 	$(MAKE) --no-print-directory ci-flow
 
 # Layout picture of a saved database

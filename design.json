@@ -59,7 +59,7 @@
       "+case=workload",
       "+case=qpsk",
       "+case=d1 +then=cancel_wrap",
-      "+case=d3n12",
+      "+case=d3n12 +then=long_block",
       "+case=d1024",
       "+case=config",
       "+case=illegal",

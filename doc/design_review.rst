@@ -38,7 +38,7 @@ The bench runs are the ``+case=`` runs of ``tb/icicle_dmap_tb.sv``, whose cases 
      - D = 1024, N = 4096: when cell 2048 arrives, cells 1024 and 2048 share window slot 0.
      - serious
      - The partner is always read before the completing cell is written, and the completing cell reaches its pairs from the ingest register.
-     - ``d1024`` at N = 2048 and with a longer block.
+     - ``d1024`` at N = 2048 and 2600, and ``long_block`` at N = 4096, the failing case itself (16-QAM), and at D = 1 with N = 2050.
    * - R5
      - D = 8 with a block of 5 cells stalled the next block for ever. A write of D = 1500 let head cell 1024 overwrite slot 0.
      - serious

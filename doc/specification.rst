@@ -502,6 +502,9 @@ Each unit also has its own bench under ``tb/unit``.
 The design is flat, so there is no timing across a hierarchy to check apart from the sign-off command's own.
 
 The ``reset_commit`` case, run after ``core_reset``, commits a configuration while the core is held in reset, with the new block's first cell waiting at the release, and ``cancel_wrap``, run after ``d1``, sends cells in which one of the eight sums above reaches 2^22 at both modulations and several E (``model/wrap_cells.py`` finds them).
+The ``long_block`` case, run after ``d3n12``, sends two blocks in which the window cells reach index 2048, the store's size, before the tail reads the head: D = 1024 and N = 4096 at 16-QAM, and D = 1 and N = 2050 at QPSK, the shortest such block at D = 1.
+A window slot taken from the cell index over the whole store instead of over the window's 1024 slots writes over head slots only in such blocks, and the tail pairs then get the wrong Q cell; a block with N - D of 2048 or less does not show it.
+``tb/unit/run_cell_in.sh`` (``make unit``, part of ``make ci``) runs the ingest's and the cell store's own benches, which check the slot of each store write against the map of the cell store section.
 The ``illegal`` run also sends orphan cells against a STATUS read or clear at each ``pclk`` edge around their event, which checks that an error event sets its bit at a single edge.
 
 The sign-off mutant run passes its bars, and these survivors of its draw are open:

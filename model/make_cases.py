@@ -965,8 +965,22 @@ def cancel_wrap():
     return case
 
 
+def long_block():
+    case = Case("long_block", 116)
+    case.comment("D = 1024, N = 4096, 16-QAM: head cells 0 to 1023 are read by the tail after 2,048 window cells")
+    case.configure(qam16=True, rotation=DEFAULT_ROTATION, delay=1024, length=4096, scale=16, force=True)
+    case.idle(HANDSHAKE_MARGIN)
+    case.block(9)
+    case.comment("D = 1, N = 2050, QPSK: the shortest block at D = 1 whose window reaches cell 2048")
+    case.configure(qam16=False, rotation=QPSK_ROTATION, delay=1, length=2050)
+    case.idle(HANDSHAKE_MARGIN)
+    case.block(7)
+    return case
+
+
 CASES = [workload, qpsk, d1, d3n12, d1024, config_case, illegal, core_reset, apb_reset,
-         backpressure, slow_input, config_overlap, config_commit, reset_commit, cancel_wrap]
+         backpressure, slow_input, config_overlap, config_commit, reset_commit, cancel_wrap,
+         long_block]
 
 
 def main():

@@ -101,7 +101,8 @@ Our own scripts check what the command does not measure: `scripts/check_floorpla
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: lock, design, bench, coverage and mutants through `signoff`, then the flow to global placement with its checks and `signoff --early` |
+| `make ci` | the test command: lock, design, bench, coverage and mutants through `signoff`, the unit benches of `make unit`, then the flow to global placement with its checks and `signoff --early` |
+| `make unit` | the ingest's and the cell store's unit benches (`tb/unit/run_cell_in.sh`), which check each store write's slot |
 | `make libs` | derives the aged SS Liberty set into `build/lib/aged` |
 | `make synth`, `make floorplan`, `make place` | ORFS stages, each redone only when the content of its inputs changes |
 | `make cts`, `make grt`, `make route`, `make final` | clock tree with scan stitching, global route, detailed route, final report and GDS |
