@@ -48,4 +48,4 @@ On the RTL of ``1898f22`` (``signoff run --only lock,design,bench,coverage,mutan
    make unit  every run of both unit benches passes (about 20 s)
 
 Gate-level simulation (``signoff run --only gatesim -D variant=head11`` on the synthesized netlist of the rebuild of ``head11``'s stages at ``f8d7856``, whose RTL and synthesis inputs are those of ``1898f22``): every run passes from the three random starts and from all ones, ``d3n12,then=long_block`` among them, in 122 s.
-The final netlist part stopped on the missing ``6_final.odb``, since that rebuild had not reached it; the final netlist has not yet run the new case.
+The final netlist part stopped there on the missing ``6_final.odb``, since that rebuild had not reached it; the whole sign-off run of ``runs/rebuild2.rst`` then passed ``gatesim`` on both netlists, this run among them.

@@ -469,6 +469,16 @@ The record of each run that decided something is beside this file.
      - the edits' markers 15, 4, 0 and the leaf pass's 7, 4, 0 over three rounds each; the command's routing and DRC pass (the leaf pass of 129dfc7 failed routing on two M4 minimum-area markers at port pins)
      - 82,419 final (4,616 hold buffers); SLVT 10.5%; leaf clock wire above M4 0.0 um; clk spread 108.3 ps
      - :doc:`head13`
+   * - rebuild2
+     - 9bd8f03; ``head13`` made again, every stage from an empty build at f8d7856, sign-off at 7fdc7dd (bench with ``long_block``)
+     - sign-off, after the ECO round
+     - +7.0 (func); shift +318.6
+     - not read
+     - +3.0 at FF, +24.2 at the aged corner
+     - 0 at global route
+     - as ``head13``: router 0; the edits' markers 15, 4, 0 and the leaf pass's 7, 4, 0; the command's routing and DRC pass
+     - 82,419 final (4,616 hold buffers), every figure equal to ``head13``'s
+     - :doc:`rebuild2`
    * - head7
      - 685d6ce; every stage from an empty build at 41a3b37 (as ``head2``), ECO of a0b90f4 (the edits' step with its check and repair rounds)
      - sign-off, after the ECO round

@@ -12,7 +12,8 @@ The picture is run `head13` after detailed routing and its ECO round, metal laye
 
 The design is not signed off: the sign-off verdict is SIGNOFF OPEN, with every check passed but electrical, whose slew misses lie on port nets that the limits' port model puts over 80 ps (read pin by pin on run `head12`, whose count and worst pins `head13` repeats).
 The layout is run `head13` (`runs/head13.rst`): the stages of run `head11` (`runs/head11.rst`), every one from synthesis on, from an empty build folder, in a clone at commit `83bb4d1`, with the RTL of commit `9bd8f03` (the reload after a core reset and the 24-bit cancellation sum), and the ECO round with the lists of commit `63934ec` and the leaf pass of `flow/scripts/eco_edit.py` at commit `9f060ec`; the README's figures come from the sign-off run at `9f060ec` and the own checks on the same database, and the tool's lines are in `runs/head13_signoff.txt`.
-The bench, coverage and mutant figures come from those checks at commit `1898f22`, which added the bench case `long_block` (`runs/long_block.rst`); its gate-level runs passed on the synthesized netlist, and the final netlist has not run it yet.
+Run `rebuild2` (`runs/rebuild2.rst`) made the same layout again from an empty build folder at commit `f8d7856`, and its sign-off run at `7fdc7dd` and its own checks gave the same verdict and every figure equal (`runs/rebuild2_signoff.txt`).
+The bench, coverage and mutant figures come from those checks at commit `1898f22`, which added the bench case `long_block` (`runs/long_block.rst`), and again from run `rebuild2`'s sign-off, where its gate-level runs passed on the synthesized and the final netlist.
 Setup passes at +7.0 ps at the aged corner and hold at +3.0 ps at FF; the 26 passing checks include slack, routing, DRC, LVS, IR drop, clocks and the shift mode's crossing bounds on `scan_en` (commit `089f0f5`).
 Open items of the project's own checks, each in `signoff/pending`: the `clk` spread, the clock-net inputs over 50 ps, the trunk share on M5 to M7 and the instance count.
 Run `head12` is the same layout without the leaf pass (6.2 um of leaf wire above M4), run `head11` the same with the first ECO round alone (SIGNOFF FAIL on setup, one FF hold path and the shift crossing bound), and run `head10` the same RTL and flow before the leaf split of the clock-tree stage.
