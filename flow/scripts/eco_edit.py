@@ -21,6 +21,9 @@
 #   remove INSTANCE MASTER
 #       a buffer or inverter whose output drives nothing is taken out, and its input net is
 #       routed again; the step stops if the output has a load.
+#   reconnect PIN NET
+#       an input pin leaves its net for NET (a net of the same signal type); both nets are routed
+#       again.
 # A new net takes the signal type and the non-default rule of the net that it splits.
 #
 # Routing: the detailed router, given a routed database, works over the whole die at a first
@@ -94,6 +97,8 @@ with open(edits_file) as f:
         elif kind == "move" and len(words) == 4:
             edits.append((number, words))
         elif kind == "remove" and len(words) == 3:
+            edits.append((number, words))
+        elif kind == "reconnect" and len(words) == 3:
             edits.append((number, words))
         else:
             fail(f"{edits_file}:{number}: cannot read '{line.strip()}'")
@@ -329,6 +334,18 @@ def near_pins(net, spot):
     return False
 
 
+def leaf_names():
+    """The names of the block's leaf clock nets, as flow/scripts/clock_nets.tcl classes them."""
+    script = os.path.join(os.path.dirname(os.path.abspath(__file__)), "clock_nets.tcl")
+    tcl(f"source {script}")
+    names = tcl("set ::eco_leaf {}; foreach ::eco_net [dict get [clock_net_classes [ord::get_db_block]] leaf] "
+                "{lappend ::eco_leaf [$::eco_net getName]}; join $::eco_leaf \\n").split("\n")
+    names = [name for name in names if name]
+    if not names:
+        fail("the leaf clock nets cannot be found")
+    return names
+
+
 def unroute_marked(markers, routed_before, top_layer=None, earlier=()):
     """For each marker, takes the wires off the net that the last round routed (or, if that is a
     clock net or has a pin at the marker, off the other net), and blocks the marker's box on its
@@ -339,9 +356,17 @@ def unroute_marked(markers, routed_before, top_layer=None, earlier=()):
     taken off). With top_layer (the leaf pass), the clock nets of routed_before may be routed
     again too, and the guides end at top_layer, and the spots of the earlier rounds' markers stay
     blocked where no pin of a net to route lies (a leaf net routed again with only the last spot
-    blocked went back to the one before, round after round). Returns the nets and the blockages."""
+    blocked went back to the one before, round after round). A leaf clock net of routed_before
+    may also be routed again in the other rounds, with its guides ending at LEAF_TOP: resized leaf
+    buffers put leaf nets among the routed ones, and a marker between two clock nets stopped a trial
+    with nothing to route. A marker that an earlier round left too has each of its nets that may be
+    routed again routed together, without a block: with one of two adjacent leaf nets routed again
+    around a block, the same marker stood for six rounds in a trial of run head14. Returns the nets
+    and the blockages."""
     nets = {}
     blockages = []
+    leaves = set(leaf_names())
+    seen = set(earlier)
     for kind, sources, where in markers:
         marked = []
         for source in sources:
@@ -353,7 +378,14 @@ def unroute_marked(markers, routed_before, top_layer=None, earlier=()):
             marked.append(net)
         (x0, y0, x1, y1), layer = marker_box(where)
         spot = (x0 - MARKER_BLOCK, y0 - MARKER_BLOCK, x1 + MARKER_BLOCK, y1 + MARKER_BLOCK)
-        candidates = [n for n in marked if n.getName() in routed_before and (movable(n) or top_layer)]
+        if (kind, sources, where) in seen:
+            together = [n for n in marked if movable(n) or n.getName() in leaves]
+            if together:
+                for net in together:
+                    nets[net.getName()] = net
+                continue
+        candidates = [n for n in marked if n.getName() in routed_before
+                      and (movable(n) or top_layer or n.getName() in leaves)]
         candidates += [n for n in marked if n not in candidates and movable(n)]
         if not candidates:
             fail(f"the marker {kind} {' '.join(sources)} {where} names no net that may be routed again")
@@ -369,18 +401,20 @@ def unroute_marked(markers, routed_before, top_layer=None, earlier=()):
         else:
             for net in candidates:
                 nets[net.getName()] = net
-    for kind, sources, where in earlier:
+    for kind, sources, where in (earlier if top_layer else ()):
         (x0, y0, x1, y1), layer = marker_box(where)
         spot = (x0 - MARKER_BLOCK, y0 - MARKER_BLOCK, x1 + MARKER_BLOCK, y1 + MARKER_BLOCK)
         if not any(near_pins(net, spot) for net in nets.values()):
             blockages.append(odb.dbObstruction.create(block, layer, *spot))
     tech = db.getTech()
     guide_layers = GUIDE_LAYERS[:GUIDE_LAYERS.index(top_layer) + 1] if top_layer else GUIDE_LAYERS
-    layers = [tech.findLayer(name) for name in guide_layers]
-    if any(layer is None for layer in layers):
-        fail(f"a guide layer of {' '.join(guide_layers)} is missing")
+    all_layers = [tech.findLayer(name) for name in guide_layers]
+    leaf_layers = [tech.findLayer(name) for name in GUIDE_LAYERS[:GUIDE_LAYERS.index(LEAF_TOP) + 1]]
+    if any(layer is None for layer in all_layers + leaf_layers):
+        fail(f"a guide layer of {' '.join(GUIDE_LAYERS)} is missing")
     die = block.getDieArea()
     for net in nets.values():
+        layers = leaf_layers if net.getName() in leaves else all_layers
         pins = [iterm.getBBox() for iterm in net.getITerms()] + [bterm.getBBox() for bterm in net.getBTerms()]
         if not pins:
             fail(f"net {net.getName()} has no pin")
@@ -400,12 +434,15 @@ def unroute_marked(markers, routed_before, top_layer=None, earlier=()):
 
 
 GUIDE_LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6", "M7"]
+# the top layer of leaf clock nets
+LEAF_TOP = "M4"
 GUIDE_MARGIN = int(2 * dbu)
 MARKER_BLOCK = int(0.05 * dbu)
 PIN_CLEARANCE = int(0.1 * dbu)
 # Rounds of check and route: in run head7, routing both nets of each marker again took the
-# markers from 4 to 3 to 1 over three rounds.
-ROUNDS = 5
+# markers from 4 to 3 to 1 over three rounds; with 70 resized leaf buffers (a trial of run head14)
+# they went from 28 to 18 and stood there after three, so eight rounds are allowed.
+ROUNDS = 8
 
 
 def write_names(path, names):
@@ -488,8 +525,8 @@ def settle(database, routed, round_number, database_in=None, report=None, top_la
         run_self({"ECO_IN": source, "ECO_OUT": database, "ECO_REPAIR_MARKERS": markers_file,
                   "ECO_ROUND": str(round_number), "ECO_ROUTED_OUT": routed_file,
                   "ECO_ROUTED_BEFORE": nets_file, "ECO_DRC_REPORT": report,
-                  **({"ECO_TOP_LAYER": top_layer, "ECO_EARLIER_MARKERS": os.pathsep.join(marker_files)}
-                     if top_layer else {})})
+                  "ECO_EARLIER_MARKERS": os.pathsep.join(marker_files),
+                  **({"ECO_TOP_LAYER": top_layer} if top_layer else {})})
         marker_files.append(markers_file)
         source = database
         routed = read_names(routed_file)
@@ -557,7 +594,6 @@ if check_file:
     sys.exit(0)
 
 
-LEAF_TOP = "M4"
 HIGH_LAYERS = ("M5", "M6", "M7", "M8", "M9", "Pad")
 
 
@@ -584,12 +620,8 @@ def high_shapes(net):
 
 def leaf_nets():
     """The leaf clock nets of the block, as flow/scripts/clock_nets.tcl classes them."""
-    script = os.path.join(os.path.dirname(os.path.abspath(__file__)), "clock_nets.tcl")
-    tcl(f"source {script}")
-    names = tcl("set ::eco_leaf {}; foreach ::eco_net [dict get [clock_net_classes [ord::get_db_block]] leaf] "
-                "{lappend ::eco_leaf [$::eco_net getName]}; join $::eco_leaf \\n").split("\n")
-    nets = [block.findNet(name) for name in names if name]
-    if not nets or any(net is None for net in nets):
+    nets = [block.findNet(name) for name in leaf_names()]
+    if any(net is None for net in nets):
         fail("the leaf clock nets cannot be found")
     return nets
 
@@ -789,9 +821,33 @@ for number, words in edits:
         if net is not None:
             freed_nets.add(net.getName())
         changes.append(f"{name} {master_name} - removed")
+    elif kind == "reconnect":
+        _, path, net_name = words
+        net = block.findNet(net_name)
+        if net is None:
+            fail(f"line {number}: no net {net_name}")
+        inst_name, term = path.rsplit("/", 1)
+        iterm = find_inst(inst_name).findITerm(term)
+        if iterm is None:
+            fail(f"line {number}: no pin {path}")
+        if iterm.getIoType() != "INPUT":
+            fail(f"line {number}: pin {path} is not an input")
+        old_net = iterm.getNet()
+        if old_net is None:
+            fail(f"line {number}: pin {path} is not connected")
+        if old_net.getName() == net.getName():
+            fail(f"line {number}: pin {path} is on {net_name} already")
+        if old_net.getSigType() != net.getSigType():
+            fail(f"line {number}: {old_net.getName()} is a {old_net.getSigType()} net, {net_name} a {net.getSigType()} net")
+        iterm.disconnect()
+        iterm.connect(net)
+        freed_nets.add(old_net.getName())
+        freed_nets.add(net.getName())
+        changes.append(f"{inst_name} {iterm.getInst().getMaster().getName()} - {term} to {net_name}")
 
 # Legalize the new and resized cells around the others, which are locked meanwhile.
-changed = set(c.split()[0] for c in changes)
+# (a reconnected pin's cell keeps its place and its other nets)
+changed = set(c.split()[0] for c in changes if not c.endswith("removed") and " to " not in c)
 for inst in block.getInsts():
     if inst.getName() not in changed and inst.isPlaced():
         inst.setPlacementStatus("LOCKED")
