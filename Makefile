@@ -230,7 +230,7 @@ FINAL_STAMP := $(STAMPS)/final.$(FINAL_HASH)
 
 ECO_HASH := $(call stage_hash,eco,$(config_hash) $(FLOW_SETTINGS) --text $(FINAL_HASH) \
   --text "$(ECO_CORES) $(ECO_ROUTE)" flow/scripts/eco.tcl flow/scripts/eco_apply.tcl \
-  flow/scripts/eco_edit.tcl flow/scripts/eco_edit.py flow/eco_edits.txt flow/eco_clock_edits.txt \
+  flow/scripts/eco_edit.tcl flow/scripts/eco_edit.py flow/eco_edits.txt \
   flow/scripts/eco_route.tcl flow/eco_swaps.txt)
 ECO_STAMP := $(STAMPS)/eco.$(ECO_HASH)
 
@@ -271,10 +271,9 @@ $(FINAL_STAMP): $(call missing,$(RESULTS)/6_final.odb $(RESULTS)/6_final.gds) | 
 # The ECO round works in a variant of its own, from copies of the final database, SDC and SPEF,
 # and ends with that variant's final report and GDS. Threshold swaps first (eco.tcl's setup
 # swaps and those listed in flow/eco_swaps.txt, made by eco_apply.tcl without routing), then the
-# edits listed in flow/eco_edits.txt and, in a second pass, those of flow/eco_clock_edits.txt
-# (eco_edit.py: new buffers, larger drivers and clock changes, their nets routed again with every
-# other wire held), then, with ECO_ROUTE=1, slew repair, upsizing and hold buffers on what still
-# fails, whose nets are routed again (eco_route.tcl).
+# edits listed in flow/eco_edits.txt (eco_edit.py: new buffers and larger drivers, their nets
+# routed again with every other wire held), then, with ECO_ROUTE=1, slew repair, upsizing and
+# hold buffers on what still fails, whose nets are routed again (eco_route.tcl).
 $(ECO_STAMP): $(call missing,$(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/6_final.gds) | $(FINAL_STAMP)
 	@test "$(ECO_HASH)" != failed || { echo "eco: an input is missing"; exit 1; }
 	rm -rf $(ECO_RESULTS) $(ECO_LOGS)
@@ -287,7 +286,7 @@ $(ECO_STAMP): $(call missing,$(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/6_final.g
 	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) NUM_CORES=$(ECO_CORES) run \
 	  RUN_SCRIPT=$(ROOT)/flow/scripts/eco_apply.tcl RUN_LOG_NAME_STEM=6_0_eco_apply
 	test -s $(ECO_RESULTS)/6_1_fill.odb
-	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) NUM_CORES=$(ECO_CORES) ECO_EDITS="$(ROOT)/flow/eco_edits.txt $(ROOT)/flow/eco_clock_edits.txt" run \
+	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) NUM_CORES=$(ECO_CORES) ECO_EDITS=$(ROOT)/flow/eco_edits.txt run \
 	  RUN_SCRIPT=$(ROOT)/flow/scripts/eco_edit.tcl RUN_LOG_NAME_STEM=6_0_eco_edit
 	test -f $(ECO_RESULTS)/6_0_eco_edit.changes
 	if [ "$(ECO_ROUTE)" = 1 ]; then \

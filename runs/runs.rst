@@ -479,6 +479,26 @@ The record of each run that decided something is beside this file.
      - as ``head13``: router 0; the edits' markers 15, 4, 0 and the leaf pass's 7, 4, 0; the command's routing and DRC pass
      - 82,419 final (4,616 hold buffers), every figure equal to ``head13``'s
      - :doc:`rebuild2`
+   * - T1, T2, W2 to W3b
+     - 9bd8f03; ``head13``'s final database, clock edits by ``eco_edit.py`` run alone (trial routes, outside ``make``)
+     - ECO trial, extracted (OpenRCX, the command's rules) and timed outside the flow
+     - W3b: +6.93 (a corridor path)
+     - not read
+     - W3b: +3.36 at FF, +11.26 at TT, +24.18 at the aged corner
+     - not run
+     - W2: router stood at 2 to 5; W2b, W2c, W3: stopped in repair; W3b: markers 22, 6, 11, 4, 0 and leaf pass 16, 3, 0
+     - W3b: clk spread 72.3 ps, 73 clock-net inputs over 50 ps
+     - :doc:`head14`
+   * - head14
+     - 9bd8f03; ``head11``'s stages, the ECO round at 9dc1dec (``head13``'s lists, then the clock list as a second pass)
+     - ECO round, stopped
+     - not read
+     - not read
+     - not read
+     - 0 at global route
+     - first pass as ``head13`` (15, 4, 0; leaf pass 7, 4, 0); second pass 25, 9, 8, 3, 2, 9, 1, 1: stopped with one marker (single-pass attempts stood at 2 router violations in their fourth round)
+     - no database
+     - :doc:`head14`
    * - head7
      - 685d6ce; every stage from an empty build at 41a3b37 (as ``head2``), ECO of a0b90f4 (the edits' step with its check and repair rounds)
      - sign-off, after the ECO round

@@ -1,9 +1,7 @@
-# Listed clock edits of the ECO round (flow/scripts/eco_edit.py), a second pass after the edits of
-# flow/eco_edits.txt have been routed and checked, so that each pass's repair rounds work on the
-# nets of their own edits.
-#
-# They name instances, nets and masters of the database that the first pass writes, with the
-# syntax of flow/eco_edits.txt, and the step stops when a name or master differs.
+# Clock edits of run head14 (runs/head14.rst), outside the build: a second pass of
+# flow/scripts/eco_edit.py after the edits of flow/eco_edits.txt, with the syntax of that list. They
+# run at commit 9dc1dec, where they stand as flow/eco_clock_edits.txt and ECO_EDITS names both lists;
+# there the pass stopped with one marker left after eight repair rounds.
 
 # clk spread and clock-net inputs. On run head13's database with the sign-off command's SPEF at the
 # aged corner, the clk spread was 108.3 ps: from bank 3's SRAM clock (438.3 ps) to the registers

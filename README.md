@@ -16,6 +16,7 @@ Run `rebuild2` (`runs/rebuild2.rst`) made the same layout again from an empty bu
 The bench, coverage and mutant figures come from those checks at commit `1898f22`, which added the bench case `long_block` (`runs/long_block.rst`), and again from run `rebuild2`'s sign-off, where its gate-level runs passed on the synthesized and the final netlist.
 Setup passes at +7.0 ps at the aged corner and hold at +3.0 ps at FF; the 26 passing checks include slack, routing, DRC, LVS, IR drop, clocks and the shift mode's crossing bounds on `scan_en` (commit `089f0f5`).
 Open items of the project's own checks, each in `signoff/pending`: the `clk` spread, the clock-net inputs over 50 ps, the trunk share on M5 to M7 and the instance count.
+Run `head14` (`runs/head14.rst`) routed clock edits for the first two: as a trial on `head13`'s database they gave a `clk` spread of 72.3 ps and 73 clock-net inputs over 50 ps, but as the ECO round's second pass they stopped with one routing marker left, so `head13` stays the layout; its first pass, with `flow/scripts/eco_edit.py` as it stands, repeated `head13`'s edits with the same marker counts (15, 4, 0) and the same leaf pass (eight nets; 7, 4, 0).
 Run `head12` is the same layout without the leaf pass (6.2 um of leaf wire above M4), run `head11` the same with the first ECO round alone (SIGNOFF FAIL on setup, one FF hold path and the shift crossing bound), and run `head10` the same RTL and flow before the leaf split of the clock-tree stage.
 The previous layout (RTL `685d6ce`, runs `head2` to `head8`) reached the same verdict with its own lists, which run at commit `163b009`.
 
@@ -57,12 +58,14 @@ The clock-tree stage as committed leaves a leaf buffer without loads where every
 
 The ECO round swaps threshold flavours on the routed database, which needs no new routing, and keeps the delay cells out of the swaps.
 The resizer chooses swaps for setup; then the round makes the swaps listed in `flow/eco_swaps.txt`, chosen on the sign-off timing of the same database for hold misses, the port skew, the clock spread and slew misses and setup paths near the limit (the previous layout's in `runs/head3.rst` to `runs/head5.rst`, this layout's in `runs/head12.rst`).
-Then it makes the edits listed in `flow/eco_edits.txt` with `flow/scripts/eco_edit.py`: new buffers on a net (a root buffer beside the `clk` pin, repeaters on long clock nets and long SRAM data nets, a delay cell for a hold miss), twins of a buffer that take over part of its loads, moved cells, larger drivers and the removal of buffers that drive nothing (`runs/edit.rst`).
+Then it makes the edits listed in `flow/eco_edits.txt` with `flow/scripts/eco_edit.py`: new buffers on a net (a root buffer beside the `clk` pin, repeaters on long clock nets and long SRAM data nets, a delay cell for a hold miss), twins of a buffer that take over part of its loads, moved cells, larger drivers, input pins moved to another net and the removal of buffers that drive nothing (`runs/edit.rst`).
+`ECO_EDITS` may name several lists, each routed as a pass of its own; the build names one.
 Only the new, moved and resized cells are legalized, and the nets on them, the nets that gave up pins and the signal nets of the cells beside them are routed again while every other net is held as a special net with its shapes as special wires, so the detailed router routes those nets alone (10 to 17 minutes on the full design, against a whole-die pass at a first route's pace without the hold).
-The router does not hold the new wires to the corner-spacing rule against held shapes (runs `head5` and `head6` left four such markers), so the step then runs the detailed router's rule check over the routed nets' area by 20 um tiles, and routes the net of each marker between a routed net and another again with the marked spot blocked (both nets together, unblocked, where each has a pin there), for at most five rounds; it stops on a marker left after them. Each check and each later route runs as the script again in a process of its own, since the router keeps the design it loaded first for the rest of a process (`runs/check.rst`).
+The router does not hold the new wires to the corner-spacing rule against held shapes (runs `head5` and `head6` left four such markers), so the step then runs the detailed router's rule check over the routed nets' area by 20 um tiles, and routes the net of each marker between a routed net and another again with the marked spot blocked (both nets together, unblocked, where each has a pin there or where an earlier round left the same marker; a leaf clock net with guides up to M4), for at most eight rounds; it stops on a marker left after them. Each check and each later route runs as the script again in a process of its own, since the router keeps the design it loaded first for the rest of a process (`runs/check.rst`).
 Last, its leaf pass routes again every leaf clock net with a wire or via above M4, with the rest held, guides on M1 to M4 and M5 to M7 blocked over the net, and checks and repairs it the same way (`runs/head13.rst`).
 Both lists name instances, nets and masters of one database, and the round stops when a name is missing or a master differs, so a change to any earlier stage needs the lists emptied or chosen again.
 The lists of the previous layout (RTL `685d6ce`, runs `head2` to `head8`) are kept as `flow/eco/head8_swaps.txt` and `flow/eco/head8_edits.txt`, outside the build; they run at commit `163b009`, where they stand as `flow/eco_swaps.txt` and `flow/eco_edits.txt`.
+The clock list of run `head14` is kept as `flow/eco/head14_clock_edits.txt`, outside the build; it runs at commit `9dc1dec`, where it stands as `flow/eco_clock_edits.txt` and the round routes it as a second pass.
 With `ECO_ROUTE=1` it goes on with `flow/scripts/eco_route.tcl`: slew repair, upsizing and hold repair with the LVT delay cells, legalizing only the changed cells and routing their nets and their neighbours' nets again.
 On a small routed example block of the flow it worked (a 40 ps hold margin gave 19 hold buffers and +41.1 ps of extracted hold, detailed route clean; a 12 ps slew limit stopped its slew repair with a segmentation fault).
 On `head2` it repaired hold to +8.0 ps and setup to +2.5 ps with 136 hold buffers, 26 slew buffers and 10 resized cells, but the detailed router then worked over the whole die at a first route's pace, and it was stopped at 30% of its first pass after 16 minutes.
