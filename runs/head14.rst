@@ -94,8 +94,36 @@ The second pass made the 77 changes of the clock list (with the repeater and the
 The pass differs from W3b, which had cleared in five rounds, in the two LVT resizes (made as edits, they route the repeater's and the leaf's nets again), in its database (the first pass's, against ``head13``'s final database) and in its thread count (8 against 6); which of these decided was not read.
 The list stands outside the build as ``flow/eco/head14_clock_edits.txt``; at commit ``9dc1dec`` it is ``flow/eco_clock_edits.txt`` and the round runs both passes.
 
-What follows
-============
+Run head15
+==========
 
-A run with the trial's list as routed in W3b, with the repeater made LVT in ``flow/eco_edits.txt`` and the first leaf's buffer left out of ``flow/eco_swaps.txt`` instead of the two resizes, gives the second pass the same edits as W3b, since a threshold flavour changes no layout, and the what-if's +7.25 ps on the corridor path.
-It was started as run ``head15``; it has no result in this record.
+Run ``head15`` is the same ECO round with the trial's list as routed in W3b: the repeater made LVT in ``flow/eco_edits.txt`` and the first leaf's buffer left out of ``flow/eco_swaps.txt`` in place of the two resizes, so that the second pass makes the same edits as W3b (a threshold flavour changes no layout).
+Its lists are commit ``d3533f3`` on the branch ``head15``, not on ``main``, where the build routes ``flow/eco_edits.txt`` alone; the round ran with them in the clone of ``head11`` (``make FLOW_VARIANT=head11 eco``).
+
+.. code-block:: text
+
+   first pass    as head13: 26 cells, 78 nets, markers 15, 4, 0; leaf pass eight nets, 7, 4, 0 (1598 s)
+   second pass   markers 22, 6, 11, 4, 0; leaf pass 33 nets, 16, 3, 0 (1863 s), as in W3b
+
+Own checks on its database, with the flow's SPEF:
+
+.. code-block:: text
+
+   check_skew: clk 10314 clock pins, latency 445.4 to 517.8 ps, spread 72.3 ps                    pass (head13 108.3 ps)
+   check_skew: clock tree 12732 input pins, 73 over 50 ps, worst 67.9 ps at clkbuf_0_clk/A       FAIL at 50 ps (head13 123, worst 79.5)
+   check_final: 82419 instances, 82411 cells, 10.6% SLVT, 4616 hold buffers, 19 on SRAM inputs     FAIL at 55000 (head13 82,419, 10.5%)
+   check_clock_layers: trunk 93.5% of 11053.6 um on M5-M7, 722.1 um off them                        FAIL at 95% (head13 714.7 of 10985.6 um off)
+   check_clock_layers: leaf 100.0% of 16700.2 um on M1-M4, 0.0 um off them                        pass
+
+The trunk share reads 93.47% against ``head13``'s 93.49%.
+
+``signoff run signoff/icicle_dmap.toml -D variant=head11_eco -j 10 --out build/signoff/head15`` in that clone (without ``--record``) gave SIGNOFF OPEN, 27 checks passed, electrical open:
+
+.. code-block:: text
+
+   setup func SS_aged +7.25 ps (head13 +7.04); TT +184.5; FF +259.5; shift +318.6
+   hold  FF +2.09 ps (head13 +2.97); TT +11.26 (same); aged +24.18 (same)
+   port_skew/func/SS_aged/clk 36.7 ps (head13 45.8); IR drop 2.96%; routing and DRC pass; 459,329 um
+   slew/func/SS_aged 142 pins over, slew/shift/SS_aged 422 (head13 130 and 410), worst wire42994/A and scan_in[2] as before
+
+So ``head15`` closes the ``clk`` spread and brings the clock-net inputs over 50 ps to 73, but it signs off worse than ``head13`` in FF hold (-0.9 ps), in the count of slew pins over 80 ps (12 more in each mode; whether they lie on port nets was not read) and in the trunk share (-0.02 points), so it is not taken as the layout; the worst FF hold path was not read.

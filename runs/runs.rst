@@ -499,6 +499,16 @@ The record of each run that decided something is beside this file.
      - first pass as ``head13`` (15, 4, 0; leaf pass 7, 4, 0); second pass 25, 9, 8, 3, 2, 9, 1, 1: stopped with one marker (single-pass attempts stood at 2 router violations in their fourth round)
      - no database
      - :doc:`head14`
+   * - head15
+     - 9bd8f03; ``head11``'s stages, the ECO round with the lists of d3533f3 (branch ``head15``): ``head13``'s edits, then the clock list as routed in W3b
+     - sign-off, after the ECO round
+     - +7.25 (func); shift +318.6
+     - not read
+     - +2.09 at FF, +11.26 at TT, +24.18 at the aged corner
+     - 0 at global route
+     - first pass as ``head13``; second pass 22, 6, 11, 4, 0 and leaf pass 16, 3, 0; the command's routing and DRC pass; SIGNOFF OPEN, 27 passed, slew 142 and 422 pins over
+     - 82,419 final (4,616 hold buffers); SLVT 10.6%; clk spread 72.3 ps; 73 clock-net inputs over 50 ps; trunk 93.47%
+     - :doc:`head14`
    * - head7
      - 685d6ce; every stage from an empty build at 41a3b37 (as ``head2``), ECO of a0b90f4 (the edits' step with its check and repair rounds)
      - sign-off, after the ECO round

@@ -17,6 +17,7 @@ The bench, coverage and mutant figures come from those checks at commit `1898f22
 Setup passes at +7.0 ps at the aged corner and hold at +3.0 ps at FF; the 26 passing checks include slack, routing, DRC, LVS, IR drop, clocks and the shift mode's crossing bounds on `scan_en` (commit `089f0f5`).
 Open items of the project's own checks, each in `signoff/pending`: the `clk` spread, the clock-net inputs over 50 ps, the trunk share on M5 to M7 and the instance count.
 Run `head14` (`runs/head14.rst`) routed clock edits for the first two: as a trial on `head13`'s database they gave a `clk` spread of 72.3 ps and 73 clock-net inputs over 50 ps, but as the ECO round's second pass they stopped with one routing marker left, so `head13` stays the layout; its first pass, with `flow/scripts/eco_edit.py` as it stands, repeated `head13`'s edits with the same marker counts (15, 4, 0) and the same leaf pass (eight nets; 7, 4, 0).
+Run `head15` (same record, `runs/head15_signoff.txt`) routed the trial's list as a second pass to the end (lists at commit `d3533f3`, branch `head15`): `clk` spread 72.3 ps and 73 inputs over 50 ps, SIGNOFF OPEN with 27 passed, but FF hold +2.1 ps against `head13`'s +3.0 ps, 12 more slew pins over 80 ps in each mode and a trunk share of 93.47% against 93.49%, so it is not the layout.
 Run `head12` is the same layout without the leaf pass (6.2 um of leaf wire above M4), run `head11` the same with the first ECO round alone (SIGNOFF FAIL on setup, one FF hold path and the shift crossing bound), and run `head10` the same RTL and flow before the leaf split of the clock-tree stage.
 The previous layout (RTL `685d6ce`, runs `head2` to `head8`) reached the same verdict with its own lists, which run at commit `163b009`.
 
