@@ -126,4 +126,4 @@ The trunk share reads 93.47% against ``head13``'s 93.49%.
    port_skew/func/SS_aged/clk 36.7 ps (head13 45.8); IR drop 2.96%; routing and DRC pass; 459,329 um
    slew/func/SS_aged 142 pins over, slew/shift/SS_aged 422 (head13 130 and 410), worst wire42994/A and scan_in[2] as before
 
-So ``head15`` closes the ``clk`` spread and brings the clock-net inputs over 50 ps to 73, but it signs off worse than ``head13`` in FF hold (-0.9 ps), in the count of slew pins over 80 ps (12 more in each mode; whether they lie on port nets was not read) and in the trunk share (-0.02 points), so it is not taken as the layout; the worst FF hold path was not read.
+So ``head15`` closes the ``clk`` spread and brings the clock-net inputs over 50 ps to 73, but it signs off worse than ``head13`` in FF hold (-0.9 ps), in the count of slew pins over 80 ps (12 more in each mode; whether they lie on port nets was not read) and in the trunk share (-0.02 points), so it is not taken as the layout. Its worst FF hold path is the input path from ``llr_ready`` to ``u_llr.buffer_valid[6]`` (+2.1 ps, read in OpenSTA on its database and the command's FF SPEF), the one that trial T1 had cut to +2.2 ps by loading the clk_regs tree above that register.
